@@ -10,6 +10,8 @@ all: ci
 include flow/tce_slice.mk
 include flow/linen_tce.mk
 include flow/checks.mk
+include flow/scan_flush.mk
+include flow/flat_timing.mk
 
 # CONTINUOUS INTEGRATION
 # The test command: function checks of both levels, the model's own tests, the four-state
@@ -19,7 +21,7 @@ SLICE_CI = build/orfs/results/asap7/tce_slice/ci
 
 .PHONY: ci-model ci-function ci-slice ci-top
 
-ci: ci-model reset-x ci-function ci-slice ci-top
+ci: ci-model reset-x check-vt-bad scan-flush-unit ci-function ci-slice ci-top
 
 ci-model:
 	python3 tests/test_model.py
@@ -38,3 +40,28 @@ ci-top:
 	python3 flow/check_settings.py
 	$(MAKE) -j1 top-netlist TOP_VARIANT=ci
 	signoff run signoff/linen_tce.toml -D slice_stage=ports --early build/linen_tce/results/asap7/linen_tce/ci/1_2_yosys.v --out build/signoff/ci_linen_tce_early
+
+# SIGN-OFF
+# Every level from its RTL to GDS and its views, the sign-off command at each level, then the
+# project's own checks on the final netlists. Each step runs even when an earlier one fails, and
+# the target fails at the end if any did.
+SLICE_FINAL = build/orfs/results/asap7/tce_slice/$(SLICE_VARIANT)
+TOP_FINAL = build/linen_tce/results/asap7/linen_tce/$(TOP_VARIANT)
+
+.PHONY: signoff-build
+
+signoff-build:
+	$(MAKE) slice-abstract
+	$(MAKE) top-route TOP_CORES=$(NUM_CORES)
+
+signoff: signoff-build
+	status=0; \
+	signoff run signoff/tce_slice.toml -j $(NUM_CORES) || status=1; \
+	signoff run signoff/linen_tce.toml -D top_variant=$(TOP_VARIANT) -j $(NUM_CORES) || status=1; \
+	$(MAKE) scan-flush-slice scan-flush-top || status=1; \
+	$(MAKE) flat-timing || status=1; \
+	$(MAKE) reset-x || status=1; \
+	python3 flow/check_vt.py build/signoff/linen_tce/layout/final.v build/signoff/tce_slice/layout/final.v || status=1; \
+	nice openroad -no_init -exit -python flow/check_floorplan.py $(SLICE_FINAL)/6_final.odb $(SLICE_FINAL)/1_synth.odb || status=1; \
+	nice openroad -no_init -exit -python flow/check_floorplan_top.py $(TOP_FINAL)/6_final.odb || status=1; \
+	exit $$status
