@@ -7,7 +7,7 @@ SLICE_FLOW = nice make -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(SLICE_CONFIG) NU
              FLOW_VARIANT=$(SLICE_VARIANT) DONT_USE_CELLS='$(ASAP7_DONT_USE)'
 
 .PHONY: slice-gpl-check slice-synth slice-floorplan slice-gpl slice-place slice-timing slice-cts slice-route \
-        slice-abstract slice-check slice-early slice-signoff
+        slice-eco slice-abstract slice-check slice-early slice-signoff
 
 slice-synth:
 	$(SLICE_FLOW) synth
@@ -29,15 +29,30 @@ slice-cts: slice-place
 
 slice-route: slice-cts
 	$(SLICE_FLOW) finish
-	$(SLICE_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/tce_slice/report_route.tcl RUN_LOG_NAME_STEM=6_timing
+	$(SLICE_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/common/report_route.tcl RUN_LOG_NAME_STEM=6_timing
 	mkdir -p doc/images
 	QT_QPA_PLATFORM=offscreen $(SLICE_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/tce_slice/image.tcl RUN_LOG_NAME_STEM=6_image
 
+# ECO ON THE ROUTED SLICE
+# The last violations of the routed slice are mended on its database, in a variant of its own that
+# then goes through the final report, the GDS and the views.
+SLICE_ECO_VARIANT ?= eco
+SLICE_ECO_RESULTS = $(CURDIR)/build/orfs/results/asap7/tce_slice/$(SLICE_ECO_VARIANT)
+SLICE_ECO_FLOW = $(SLICE_FLOW) FLOW_VARIANT=$(SLICE_ECO_VARIANT)
+
+slice-eco: slice-route
+	mkdir -p $(SLICE_ECO_RESULTS)
+	for suffix in odb sdc spef; do cp $(SLICE_RESULTS)/6_final.$$suffix $(SLICE_ECO_RESULTS)/6_eco_source.$$suffix; done
+	$(SLICE_ECO_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/tce_slice/eco.tcl RUN_LOG_NAME_STEM=6_eco \
+	  SLICE_ECO_DRC_REPORT=$(CURDIR)/build/orfs/reports/asap7/tce_slice/$(SLICE_VARIANT)/5_route_drc.rpt
+	$(SLICE_ECO_FLOW) do-6_report do-gds
+
 # Each corner's timing view is written in a session of its own: with both corners loaded, the
 # fast view gets the slow clock-to-output and hides hold misses at the top.
-slice-abstract: slice-route
-	$(SLICE_FLOW) run CORNERS=slow RUN_SCRIPT=$(CURDIR)/flow/tce_slice/views.tcl RUN_LOG_NAME_STEM=7_views_slow
-	$(SLICE_FLOW) run CORNERS=fast RUN_SCRIPT=$(CURDIR)/flow/tce_slice/views.tcl RUN_LOG_NAME_STEM=7_views_fast
+slice-abstract: slice-eco
+	$(SLICE_ECO_FLOW) run CORNERS=slow RUN_SCRIPT=$(CURDIR)/flow/tce_slice/views.tcl RUN_LOG_NAME_STEM=7_views_slow
+	$(SLICE_ECO_FLOW) run CORNERS=fast RUN_SCRIPT=$(CURDIR)/flow/tce_slice/views.tcl RUN_LOG_NAME_STEM=7_views_fast
+	$(SLICE_ECO_FLOW) run CORNERS=typical RUN_SCRIPT=$(CURDIR)/flow/tce_slice/views.tcl RUN_LOG_NAME_STEM=7_views_typical
 
 slice-check: slice-place
 	nice openroad -no_init -exit -python flow/check_floorplan.py $(SLICE_RESULTS)/3_place.odb

@@ -1,10 +1,13 @@
 include = "signoff/tce_slice.limits.toml"
 design = "designs/tce_slice.json"
 
+[vars]
+variant = "eco"                    # the routed slice after its ECO stage
+
 [files]
 synth = "build/orfs/results/asap7/tce_slice/base/1_2_yosys.v"
-odb = "build/orfs/results/asap7/tce_slice/base/6_final.odb"
-gds = "build/orfs/results/asap7/tce_slice/base/6_final.gds"
+odb = "build/orfs/results/asap7/tce_slice/$variant/6_final.odb"
+gds = "build/orfs/results/asap7/tce_slice/$variant/6_final.gds"
 
 [[macro]]
 name = "fakeram_256x64"
@@ -33,6 +36,11 @@ reason = "scan flops and chains are added on the placed database; the RTL ties s
 what = "unread_input"
 names = ["scan_mode"]
 reason = "the slice has no synchronizer or reset to bypass; the port keeps the scan port set common to every level"
+
+[[allow]]
+what = "unread_input"
+names = ["dis_meta[*]"]
+reason = "the dispatcher forwards the whole 32-bit metadata word; the slice decodes its format and length fields, and the tile fields are kept by the spine's scoreboard alone"
 
 # PORTS
 # Budgets of the slice boundary, both sides registered: the spine takes 60% of the period into

@@ -12,6 +12,13 @@ set_propagated_clock [all_clocks]
 set_clock_latency -source 0 [all_clocks]
 
 set corner $::env(CORNERS)
-utl::info FLW 940 [format "Mean clock arrival at the registers, %s: %.1f ps." $corner [mean_clock_arrival clk_core]]
+set mean [mean_clock_arrival clk_core]
+utl::info FLW 940 [format "Mean clock arrival at the registers, %s: %.1f ps." $corner $mean]
+
+# The Liberty view carries only the earliest and latest register. The mean, to which the port
+# budgets count and the top balances its side of the boundary, is written beside it.
+set channel [open $::env(RESULTS_DIR)/tce_slice_$corner.latency w]
+puts $channel [format "%.1f" $mean]
+close $channel
 write_timing_model -library_name tce_slice_$corner $::env(RESULTS_DIR)/tce_slice_$corner.lib
 write_abstract_lef -bloat_occupied_layers $::env(RESULTS_DIR)/tce_slice.lef
