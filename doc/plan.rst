@@ -317,11 +317,23 @@ shift    both at 10 ns        1         1
 capture  both at 10 ns        0         1
 =======  ===================  ========  =========
 
-- Both clocks enter at the middle west mouth. The ``clk_core`` tree runs to the middle of the spine
-  and then north and south along it to the slice rows, the spine's flops and the mouth registers.
-- The slice's insertion delay, from its ``clk_core`` pin to its registers, is published in its
-  timing view. The spine's tree is balanced to it, so that the registers on the two sides of every
-  slice boundary are clocked within 20 ps.
+- Both clocks enter at the middle west mouth. The west channels hold no rows, so the port's wire
+  crosses the channel to one entry buffer at the spine's west edge.
+- The entry drives three kinds of branch. The spine's own registers get a tree from the tree
+  builder. Each row of slices gets a driver in the middle of the spine, with a buffer beside each
+  slice's clock pin. Each east channel that holds mouth registers gets a driver at their centroid
+  and leaves of at most 24 registers. Trunk wires have a repeater at least every 110 um.
+- The slice's insertion delay, from its ``clk_core`` pin to its registers, is published with its
+  timing views (the Liberty view's clock tree paths and the mean arrival beside it). A slice's
+  registers are clocked at its pin's arrival plus that delay, which is later than the spine's own
+  tree. The spine's tree is therefore put behind a chain of buffers until no branch is later than
+  the spine registers that it meets, and every branch that is then early gets delay stages in front
+  of its first buffer. Each slice is balanced against the spine registers on its boundary, and
+  each channel against the spine's mean, so that the registers on the two sides of every slice
+  boundary are clocked within 20 ps and the mouth registers near the mean.
+- The tree builder never sees the slices' pins or the channel registers, because it would hang
+  the slices on a macro tree of their own, timed without their internal delay, and would reach the
+  channel registers through leaves about 80 ps late.
 - The slice has ``clk_core`` alone, and every crossing lies in the spine. They are the commit and
   reload handshake, the counter snapshots and the reset synchronizers.
 - Each slice gates its decoders, its input buffer slots and its realigner when idle, through

@@ -12,7 +12,8 @@ TOP_CORES ?= 4
 TOP_ORFS = nice $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(TOP_CONFIG) \
 	NUM_CORES=$(TOP_CORES) FLOW_VARIANT=$(TOP_VARIANT) DONT_USE_CELLS='$(ASAP7_DONT_USE)'
 
-.PHONY: top-netlist top-synth top-floorplan top-gpl top-place top-timing top-clean top-check top-early
+.PHONY: top-netlist top-synth top-floorplan top-gpl top-place top-timing top-cts top-route top-clean top-check \
+        top-early
 
 top-synth:
 	$(TOP_ORFS) synth
@@ -36,6 +37,16 @@ top-place:
 
 top-timing:
 	$(TOP_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/linen_tce/timing.tcl RUN_LOG_NAME_STEM=3_timing
+
+top-cts: top-place
+	$(TOP_ORFS) cts
+
+top-route: top-cts
+	$(TOP_ORFS) finish
+	$(TOP_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/common/report_route.tcl RUN_LOG_NAME_STEM=6_timing
+	mkdir -p doc/images
+	IMAGE_DB=$(TOP_RESULTS)/6_final.odb IMAGE_PNG=$(CURDIR)/doc/images/linen_tce_routed.png \
+	  QT_QPA_PLATFORM=offscreen nice openroad -no_init -exit flow/common/save_image.tcl
 
 top-check:
 	nice openroad -no_init -exit -python flow/check_floorplan_top.py $(TOP_RESULTS)/3_place.odb

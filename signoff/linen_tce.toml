@@ -3,13 +3,14 @@ design = "designs/linen_tce.json"
 patience = 4
 
 [vars]
-slice_views = "build/orfs/results/asap7/tce_slice/base"
+slice_views = "build/orfs/results/asap7/tce_slice/eco"
 slice_stage = "routed"             # "ports" before the slice has views: its RTL's ports stand in
+top_variant = "base"               # the flow variant of the top's build
 
 [files]
-synth = "build/linen_tce/results/asap7/linen_tce/base/1_2_yosys.v"
-odb = "build/linen_tce/results/asap7/linen_tce/base/6_final.odb"
-gds = "build/linen_tce/results/asap7/linen_tce/base/6_final.gds"
+synth = "build/linen_tce/results/asap7/linen_tce/$top_variant/1_2_yosys.v"
+odb = "build/linen_tce/results/asap7/linen_tce/$top_variant/6_final.odb"
+gds = "build/linen_tce/results/asap7/linen_tce/$top_variant/6_final.gds"
 
 # MACROS
 [[macro]]

@@ -104,4 +104,7 @@ if {![info exists ::env(SIGNOFF_MODE)]} {
   set_multicycle_path -setup 11 -from [get_ports scan_en]
   # Hold stays at the launch edge.
   set_multicycle_path -hold 10 -from [get_ports scan_en]
+  # The same allowance holds into clk_reg, where the crossing bound would otherwise count the
+  # port's delay from the clk_core tree.
+  set_max_delay [expr {11 * 909}] -from [get_ports scan_en] -to [get_clocks clk_reg]
 }

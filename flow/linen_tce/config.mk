@@ -1,5 +1,5 @@
 PROJECT_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/../..)
-TOP_DIR = $(PROJECT_DIR)/flow/linen_tce
+export TOP_DIR = $(PROJECT_DIR)/flow/linen_tce
 
 export DESIGN_NAME = linen_tce
 export DESIGN_NICKNAME = linen_tce
@@ -9,11 +9,14 @@ include $(PROJECT_DIR)/flow/common/asap7.mk
 
 # SLICE VIEWS
 # The slice is a hard macro here. Its RTL stays out of synthesis, and its abstract and timing views stand in.
-SLICE_VIEWS ?= $(PROJECT_DIR)/build/orfs/results/asap7/tce_slice/base
+SLICE_VIEWS ?= $(PROJECT_DIR)/build/orfs/results/asap7/tce_slice/eco
 export SLICE_LEF ?= $(SLICE_VIEWS)/tce_slice.lef
 export SLICE_LIB_SLOW ?= $(SLICE_VIEWS)/tce_slice_slow.lib
 export SLICE_LIB_FAST ?= $(SLICE_VIEWS)/tce_slice_fast.lib
+export SLICE_LATENCY_SLOW ?= $(SLICE_VIEWS)/tce_slice_slow.latency
+export SLICE_GDS ?= $(SLICE_VIEWS)/6_final.gds
 export ADDITIONAL_LEFS = $(SLICE_LEF)
+export ADDITIONAL_GDS = $(SLICE_GDS)
 export ADDITIONAL_LIBS = $(SLICE_LIB_SLOW)
 export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(SLICE_LIB_SLOW)
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(SLICE_LIB_FAST)
@@ -30,6 +33,7 @@ export VERILOG_FILES += $(WORK_HOME)/tce_slice_ports.sv
 export SYNTH_BLACKBOXES = tce_slice
 export ADDITIONAL_LEFS =
 export ADDITIONAL_LIBS =
+export ADDITIONAL_GDS =
 endif
 export SDC_FILE = $(PROJECT_DIR)/constraints/linen_tce/func.sdc
 export SYNTH_HDL_FRONTEND = slang
@@ -65,3 +69,17 @@ export TNS_END_PERCENT = 100
 # Six chains on clk_core from scan_in[32] and one on clk_reg at scan_in[38]. The synchronizers stay plain flops.
 export SCAN_CHAINS = clk_core 32 6 clk_reg 38 1
 export SCAN_KEEP = *_sync/*
+
+# CLOCK TREE
+# Timing is repaired in POST_CTS_TCL, once the slices hang on their own trunk and the SDC has been
+# read again against the built tree.
+export PRE_CTS_TCL = $(TOP_DIR)/cts.tcl
+export POST_CTS_TCL = $(TOP_DIR)/cts_repair.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export TOP_FLOW_SDC = $(SDC_FILE)
+export SETUP_SLACK_MARGIN = 5
+# Hold inside a slice reads a few picoseconds worse in flat timing than at the top alone.
+export HOLD_SLACK_MARGIN = 10
+
+# FINAL REPORT
+export PRE_FINAL_REPORT_TCL = $(TOP_DIR)/final_rc.tcl

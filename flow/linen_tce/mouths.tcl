@@ -46,4 +46,40 @@ foreach bterm [$block getBTerms] {
     set net [[lindex $inputs 0] getNet]
   }
 }
+
+# Each register that captures an east input, with the buffers between it and its pin, is moved
+# beside its pin as well, or global placement may leave it deep in the spine (run linen_tce 06:
+# smem_empty[0] reached its register 600 ps after the pin).
+foreach bterm [$block getBTerms] {
+  set name [$bterm getName]
+  if { [$bterm getIoType] ne "INPUT" || ![regexp {^(smem|tile)_} $name] } {
+    continue
+  }
+  set pin_box [[lindex [$bterm getBPins] 0] getBBox]
+  set y [expr { ([$pin_box yMin] + [$pin_box yMax]) / 2 }]
+  set x [expr { [$die xMax] - $inset }]
+  set net [$bterm getNet]
+
+  # Walk forward from the pin through single-load cells to the register.
+  for { set depth 0 } { $depth < 16 && $net ne "NULL" } { incr depth } {
+    set loads {}
+    foreach iterm [$net getITerms] {
+      if { [$iterm isInputSignal] } {
+        lappend loads [$iterm getInst]
+      }
+    }
+    if { [llength $loads] != 1 || [[[lindex $loads 0] getMaster] isBlock] } {
+      break
+    }
+    set load [lindex $loads 0]
+    $load setLocation $x $y
+    $load setPlacementStatus PLACED
+    incr moved
+    set x [expr { $x - $step }]
+    if { [[$load getMaster] isSequential] } {
+      break
+    }
+    set net [[$load getFirstOutput] getNet]
+  }
+}
 utl::info FLW 960 "Mouths: $moved cells moved beside their east pins."

@@ -1,0 +1,5 @@
+# TOP STRAP RESISTANCE
+# The platform gives M8 and M9 no resistance, and the drop analysis of the final report stops on
+# the top grid's straps there. The extraction rules' figures stand in.
+set_layer_rc -layer M8 -resistance 8.4e-3
+set_layer_rc -layer M9 -resistance 8.9e-3
