@@ -108,3 +108,33 @@ standard-cell area in um2.
      -
      - about 5,820 (spine, slices aside)
      - 0478619
+   * - tce_slice_05_routed
+     - tce_slice
+     - GDS, whole sign-off run (25 of 29 checks pass)
+     - +16.1
+     - 0
+     - +6.1
+     - 0
+     - 1 (router), 0 judged by the deck
+     - 5821 (sign-off cell area)
+     - 0e2a09b
+   * - tce_slice_06_eco
+     - tce_slice
+     - ECO, GDS, whole sign-off run (27 of 28 checks pass)
+     - +14.6 (sign-off)
+     - 0
+     - +6.1 (sign-off)
+     - 0
+     - 1 (router), 0 judged by the deck
+     - 5822 (sign-off cell area)
+     - 5a9e644
+   * - linen_tce_06_clock_tree
+     - linen_tce
+     - global route, not converged
+     - -30.5 (after the tree)
+     - -93
+     - +4.7
+     - 12,010 (10,293 gcells)
+     -
+     -
+     - b4ee6db

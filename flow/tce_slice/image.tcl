@@ -6,5 +6,5 @@ gui::show {
   gui::set_display_controls "Nets/Ground" visible false
   gui::set_display_controls "Misc/Instances/*" visible false
   gui::fit
-  save_image -width 800 $::env(SLICE_IMAGE)
+  save_image -width 480 $::env(SLICE_IMAGE)
 } false
