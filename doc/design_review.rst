@@ -44,8 +44,9 @@ its reset and ordering rules. The Linen-TCE plan and the Linen-TCE interface car
    +test=reset_core``"
    9, "At the fast corner a boundary flop's early clock-to-output is shorter than the hold need of
    a capture flop clocked 30 ps late, and neither level sees both sides.", serious, "Boundary skew
-   within 20 ps, minimum port budgets with 10 ps of margin, and flat timing.", "flat timing script
-   at the fast corner in every mode (not built yet: it needs the routed levels)"
+   within 20 ps, minimum port budgets with 10 ps of margin, and flat timing.", "``make flat-timing``
+   at both corners in every mode, written but not yet run on final netlists (it needs the routed
+   top); the spine's clock branches are balanced to each slice within 10.3 ps (run linen_tce_06)"
    10, "A short zero-run block decodes before its rows drain, and clearing the assembly buffer for
    the next block loses them.", minor, "Rows are cleared as they are written, and the decoder
    stalls while rows outrun staging.", "``tce_slice_tb +test=zero_run``"
@@ -61,8 +62,8 @@ its reset and ordering rules. The Linen-TCE plan and the Linen-TCE interface car
    14, "Three channels a side cannot give four bank groups a mouth each.", minor, "Five channels a
    side, including the north and south ends.", "floorplan check"
    15, "The spine's 6,400 flops in four chains take 16 us to load.", minor, "Six spine chains on
-   ``clk_core``.", "scan flush script (not built yet); the placed spine has six ``clk_core`` chains of
-   about 1,065 flops"
+   ``clk_core``.", "``make scan-flush-top``: six ``clk_core`` chains of 1,164 and 1,165
+   flops and one ``clk_reg`` chain of 192 shift through on the placed top"
    16, "Two blocks for one tile in different slices write in either order, so the older data can
    land last.", minor, "None in hardware, as write order between blocks is free. The sender waits
    for the earlier tile status, which follows the block's last word.", "``linen_tce_tb

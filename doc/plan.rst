@@ -513,10 +513,11 @@ delays with which the slice is timed alone.
 A hold repair that meets these budgets at each level keeps at least 10 ps of hold across the
 boundary, and the flat timing of the whole block checks it.
 
-After its clock tree the slice's mean clock arrival at the registers is 280.9 ps at SS and
-168.1 ps at FF (run tce_slice_01 and its successors, placement parasitics). At placement, with
-ideal clocks, the tightest input held 12.0 ps at FF. The boundary slack on the routed slice and its
-published views is not measured yet.
+On the routed slice (run tce_slice_06, extracted parasitics, no driver on the clock port) the
+mean clock arrival at the registers is 234.6 ps at SS, 148.6 ps at FF and 179.5 ps at TT. These
+are the figures that the views publish and the top balances to. The slice meets these budgets at
+sign-off in every mode, with its port registers within 16.4 ps of the mean. The boundary as a
+whole is checked by flat timing, which waits on the routed top.
 
 IR drop
 ~~~~~~~

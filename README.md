@@ -8,9 +8,9 @@ through four 128-bit bank-group ports, reporting each tile in order. It is built
 `linen_tce`, which we call the spine. Each slice stages its output in two `fakeram_256x64`
 SRAMs, sixteen in all.
 
-| slice, placed (SRAMs at the east edge, pins on the west edge) | top, placed (placement density; the eight slices are hard macros) |
+| slice, routed (SRAMs at the east edge, pins on the west edge) | top, placed (placement density; the eight slices are hard macros) |
 |---|---|
-| ![Placed slice](doc/images/tce_slice_placed.png) | ![Placed top](doc/images/linen_tce_placed.png) |
+| ![Routed slice](doc/images/tce_slice_routed.png) | ![Placed top](doc/images/linen_tce_placed.png) |
 
 The specification is `doc/plan.rst`, the ports and registers are in `doc/interface.rst`, and the
 review of the plan is in `doc/design_review.rst`.
@@ -22,20 +22,22 @@ A dash means not measured yet.
 
 | target | specification | tce_slice | linen_tce | run, commit |
 |---|---|---|---|---|
-| clk_core at SS, placed WNS (scan flops, clock gates, 5% OCV, 27 ps uncertainty, ideal clocks) | 909 ps, WNS no worse than -45 ps | +4.8 ps, TNS 0 | +0.1 ps, TNS 0 | slice: `make slice-timing` at 889dc63; top: run linen_tce_05 at 0478619 |
-| zero-run pointer loop, placed slack | one cycle | +96.8 ps | | `make slice-timing` at 889dc63 |
-| hold at FF, placed (ideal clocks) | 8 ps uncertainty | +12.0 ps at the inputs | +4.3 ps | same runs |
-| throughput, `FIGURE cycles_per_block` | top 2.0, slice 16 | 16.0 | 2.000 | `signoff run --only bench` at 0478619 |
-| mixed stream (one 64-token zero-run block in 16) | reported | | 3.88 | same |
+| clk_core at SS, setup WNS (5% OCV, 27 ps uncertainty) | 909 ps | +14.6 ps, sign-off, routed, every mode | -30.5 ps after the clock tree (placement parasitics) | slice: tce_slice_06 at 5a9e644; top: linen_tce_06 at b4ee6db |
+| hold at FF (8 ps uncertainty) | met | +6.1 ps, sign-off | +4.7 ps after the clock tree | same |
+| zero-run pointer loop | one cycle | met (setup passes at sign-off); +96.8 ps when placed | | tce_slice_06; `make slice-timing` at 889dc63 |
+| throughput, `FIGURE cycles_per_block` | top 2.0, slice 16 | 16.0 | 2.000 | `signoff run --only bench` at 0478619, slice again in tce_slice_06 |
+| mixed stream (one 64-token zero-run block in 16) | reported | | 3.88 | `signoff run --only bench` at 0478619 |
 | eight-plane blocks (three beats) | reported | | 3.00 | same |
 | unaligned tiles | reported | 18 to 32 cycles a block | 2.93 | same |
-| cells at first synthesis | 22,000 a slice, 17,000 top | 41,753 | 27,917 | `make slice-synth` at 889dc63, `make top-synth` at 0478619 |
-| SLVT share | at most 25% | 0% | 0% | same |
-| starting utilization | slice 48% | 48.0% (50.4% placed) | | `make slice-place` at 889dc63 |
+| cells | 22,000 a slice, 17,000 top | 41,753 at synthesis, 42,587 routed | 27,917 at synthesis | slice: tce_slice_06; top: `make top-synth` at 0478619 |
+| SLVT share | at most 25% | 0% routed | 0% at synthesis | `flow/check_vt.py`, tce_slice_06 |
+| utilization | slice starts at 48% | 48.0% at the start, 54% routed | | `make slice-place` at 889dc63, tce_slice_05 |
 | top channels | at most 12 um, five a side | | 11.71 to 11.92 um | `make top-place` at 0478619 |
 | routing layers | slice M6, top M7 | M6 | M7 | flow settings, `flow/check_settings.py` |
-| static IR drop | 3% a rail (1% slice, 2% top) | not run | not run | |
-| port budgets | in 450, smem 400, tile 350, tex 320 ps, reg 2 ns | slice's own: 545 ps in, 500 ps out | constrained, `signoff --early` passes | `make ci` at 0478619 |
+| static IR drop | 3% a rail (1% slice, 2% top) | 0.37% (VDD), 0.36% (VSS), sign-off | not run | tce_slice_06 |
+| registers on both sides of a slice boundary | within 20 ps | | every slice within 10.3 ps of its spine registers (means, SS, placement parasitics) | linen_tce_06 |
+| port registers against the mean arrival | sign-off's bar (45 ps) | 16.4 ps | mouth registers within 9.6 ps (channel means) | tce_slice_06, linen_tce_06 |
+| port budgets | in 450, smem 400, tile 350, tex 320 ps, reg 2 ns | slice's own: 545 ps in, 500 ps out, met | constrained, `signoff --early` passes | tce_slice_06, `make ci` |
 
 Neither level is signed off. The open items are listed in `signoff/pending` and in the section
 below.
@@ -44,17 +46,26 @@ below.
 
 Closed:
 
+- The slice is routed and has its GDS, LEF and timing views at SS, FF and TT. Its whole sign-off
+  run passes 27 of 28 checks, slack among them in every mode at SS and FF, LVS, DRC, IR drop,
+  clocks, equivalence and gate-level simulation (run tce_slice_06).
 - Both levels pass `signoff run --only lock,design,bench,coverage,mutants` with every throughput
   figure printed: 28 of 30 mutants caught at the top (19 of 20 in control logic), and the slice
   passes its bars. `make ci` runs this and the flow checks in 16 to 23 minutes from a clean clone (at c7e289b and dfe3ee5).
 - The four-state reset simulation (`make reset-x`) finds no unknown control output at either level.
-- Both levels are placed on their designed floorplans at the real clock, and `signoff run --early`
-  gives PARTIAL with nothing failing at each level.
+- The scan shift check (`make scan-flush-slice`, `make scan-flush-top`) passes every chain: the
+  slice's four on its sign-off netlist, and all 39 of the top's on the placed top.
+- The top has its clock tree, with each slice and each mouth channel balanced to the spine.
 
 Open:
 
-- Neither level is signed off: clock trees, routing, GDS and the whole sign-off run are in progress
-  for the slice and not started for the top (`runs/README.rst`).
+- The slice is not signed off. One M4 spacing violation at an SRAM pin is left by the router and
+  by the ECO stage (`signoff/pending`).
+- The top is not signed off and has no detailed route, GDS or sign-off run. Its global route keeps
+  12,010 tracks of overflow over the east slices with the 56 um spine (run linen_tce_06), and
+  a run with a 70 um spine is the next step.
+- Flat timing (`make flat-timing`) is written and seen to fail on bad inputs, but has not run on
+  the final netlists, which wait on the top's route.
 - Sizes. The slice synthesizes to 41,753 cells, 1.9 times the 22,000 of the estimate, with 6,491
   flops against the planned 4,300; the spine to 27,917 against 17,000. Nothing was padded or cut.
   ASAP7's scan flops have only an inverted output, so every flop brings an inverter (about 5,050 in
@@ -65,7 +76,7 @@ Open:
 - `SB_ENTRIES` is set to 26, the smallest count that keeps the rated stream at 2.0 cycles per
   block (24 gives 2.166 and 25 gives 2.077, in `signoff run --only bench`). 24 would come nearest
   the top's 17,000 cells.
-- The scan flush simulation and the flat timing of the whole block are not written yet.
+- RTL freeze is not declared yet, because the top's route may still call for RTL changes.
 
 ## Tools
 
@@ -84,9 +95,15 @@ both levels (`signoff run --only lock,design,bench,coverage,mutants`), the slice
 with its gate on unconstrained endpoints, constraints that match nothing, illegal macros and
 unconnected supplies, `signoff run --early` on the placed slice and on the top's synthesized
 netlist, and the floorplan, scan and settings checks (`flow/check_floorplan.py`,
-`flow/check_settings.py`). Each of the project's own checks was seen to fail once on a bad input:
-`tests/reset_x/README.rst`, and for the floorplan and settings checks a copy with a moved SRAM, a
-14 um channel and M8 as the top layer.
+`flow/check_settings.py`), the SLVT check against a netlist that must fail it, and the scan
+check's own unit tests. Each of the project's own checks was seen to fail once on a bad input:
+`tests/reset_x/README.rst`, `tests/scan_flush/README.rst` (a cut chain), `flow/flat_timing/README.rst`
+(a missing SPEF, a link error, a skewed clock), `tests/cases/vt_slvt_heavy.v`, and for the
+floorplan and settings checks a copy with a moved SRAM, a 14 um channel and M8 as the top layer.
+
+`make signoff` builds both levels to GDS and their views from a clean checkout, runs the sign-off
+command at each level, then the scan, flat timing, reset, SLVT and floorplan checks. It takes
+hours and runs outside CI.
 
 ## Layout of the repository
 
