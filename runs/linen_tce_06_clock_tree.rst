@@ -24,8 +24,9 @@ With the slice's real arcs and ideal clocks, placement ended at -30.4 ps after r
             -162.6   slack (VIOLATED)
 
 ``mouths.tcl`` now also moves each register that captures an east input, with the buffers in
-front of it, beside its pin. The tree's pre-hook applies it again before the tree, so this run got
-the fix without a new placement.
+front of it, beside its pin. In this run the tree's pre-hook sourced it once more before the tree,
+so the run got the fix without a new placement. Later runs get it at placement, and the pre-hook
+no longer does this.
 
 Clock tree
 ----------
