@@ -452,11 +452,17 @@ M7     0.064 um  15.6            10.9
 sum                              25.5
 =====  ========  ==============  ====================
 
-All 1,460 bits would need 57 um. Ingress and crossbar alone need 37 um. We set the spine to 50 um,
-which carries 1,276 bits. The remaining 184 bits of the pass-through bus run on M7 over the inner
-edges of the slices, about 8.5 um on each side. With 95 um slices the die would be 2 × 95 + 50 =
-240 um wide and 4 × 95 + 5 × 12 = 440 um tall. With the real slice of 117.8 × 118.3 um and a 56 um
-spine it is 291.7 × 531.9 um, and the channels are 11.7 to 11.9 um.
+All 1,460 bits would need 57 um. Ingress and crossbar alone need 37 um. We first set the spine to
+56 um and expected part of the pass-through bus to run on M7 over the inner edges of the slices.
+Global routing did not use that room. It sent the north bank group's words over the outer half of
+the east slices instead, from their registers in the middle of the spine, and kept 12,010 tracks
+of overflow there (run linen_tce_06).
+
+Each bank group's gathered register now stands in the spine at the height of its mouth, so its
+148 bits run north-south inside the spine and turn east in their own channel. At the busiest cut
+this adds the 300 bits of the two end groups, about 1,760 in all, which need 69 um. The spine is
+70 um (``TOP_SPINE_WIDTH``), and with the real slice of 117.8 × 118.3 um the die is 305.7 ×
+531.9 um. The channels stay at 11.7 to 11.9 um.
 
 Channels
 ~~~~~~~~

@@ -11,7 +11,7 @@ import odb
 SLICE = "tce_slice"
 CHANNEL_MAX_UM = 12.0
 CHANNELS_A_SIDE = 5
-SPINE_UM = (40.0, 60.0)
+SPINE_UM = (40.0, 75.0)
 TOP_LAYER = "M7"
 CONFIG = "flow/linen_tce/config.mk"
 CHAINS = {32: "clk_core", 33: "clk_core", 34: "clk_core", 35: "clk_core", 36: "clk_core", 37: "clk_core",

@@ -39,6 +39,8 @@ export SDC_FILE = $(PROJECT_DIR)/constraints/linen_tce/func.sdc
 export SYNTH_HDL_FRONTEND = slang
 
 # FLOORPLAN
+# Run linen_tce 06 routed a 56 um spine with 12,010 tracks of overflow over the east slices.
+export TOP_SPINE_WIDTH ?= 70.0
 export PRE_FLOORPLAN_TCL = $(TOP_DIR)/floorplan.tcl
 export POST_FLOORPLAN_TCL = $(TOP_DIR)/scan_replace.tcl
 export MACRO_PLACEMENT_TCL = $(TOP_DIR)/macros.tcl

@@ -1,8 +1,3 @@
-# MOUTH CELLS
-# The east ports' registers are put beside their pins again before the tree, and legalized there.
-source $::env(TOP_DIR)/mouths.tcl
-detailed_placement
-
 # CLOCK WIRES
 # The tree is routed on M4 and M5, while the platform estimates clock wires at 51 ohm/um.
 set_wire_rc -clock -layer M5

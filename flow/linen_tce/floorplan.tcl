@@ -6,9 +6,8 @@ set slice [[ord::get_db] findMaster tce_slice]
 set slice_width [expr {double([$slice getWidth]) / $dbu}]
 set slice_height [expr {double([$slice getHeight]) / $dbu}]
 
-# The spine carries about 940 ingress and crossbar bits north-south on M5 and M7 at half their tracks, which is 54 um.
-# The 520-bit pass-through bus uses M7 over the slices' inner edges and needs no extra width.
-set spine_width 56.0
+# The spine carries about 1,760 bits north-south at its busiest cuts, on M5 and M7 at 70% of their tracks.
+set spine_width $::env(TOP_SPINE_WIDTH)
 # Channels are drawn at 11.8 um, so that snapping the slice rows to their pin grid keeps each within 12 um.
 set channel_width 11.8
 set site_width 0.054

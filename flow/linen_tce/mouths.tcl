@@ -82,4 +82,36 @@ foreach bterm [$block getBTerms] {
     set net [[$load getFirstOutput] getNet]
   }
 }
+
+# GATHERED WORDS
+# Global placement puts each bank group's gathered register at the centre of the eight slices that
+# feed it. For the north group that is 245 um south of its mouth, and global routing then ran the
+# group's words north over the east slices on M7, the only layer free there (run linen_tce 06).
+# Each group's gathered register is moved into the spine at its mouth's height, so that its words
+# run north-south inside the spine and turn east in their own channel.
+set spine_east [$die xMax]
+foreach inst [$block getInsts] {
+  if { [[$inst getMaster] getName] eq "tce_slice" && [[$inst getBBox] xMin] > [$die xMin] } {
+    set spine_east [expr { min($spine_east, [[$inst getBBox] xMin]) }]
+  }
+}
+foreach group {0 1 2 3} {
+  set pin_ys {}
+  foreach bterm [$block getBTerms] {
+    if { [regexp {^smem_data\[(\d+)\]$} [$bterm getName] -> bit] && $bit / 128 == $group } {
+      set box [[lindex [$bterm getBPins] 0] getBBox]
+      lappend pin_ys [expr { ([$box yMin] + [$box yMax]) / 2 }]
+    }
+  }
+  set y [lindex [lsort -integer $pin_ys] [expr { [llength $pin_ys] / 2 }]]
+  set x [expr { $spine_east - [ord::microns_to_dbu 6.0] }]
+  foreach inst [$block getInsts] {
+    # Names keep the netlist's escaped brackets.
+    if { [regexp {^u_crossbar/g_mouths\\?\[(\d)\\?\]\.gathered_} [$inst getName] -> number] && $number == $group } {
+      $inst setLocation $x $y
+      $inst setPlacementStatus PLACED
+      incr moved
+    }
+  }
+}
 utl::info FLW 960 "Mouths: $moved cells moved beside their east pins."
