@@ -138,3 +138,13 @@ standard-cell area in um2.
      -
      -
      - b4ee6db
+   * - linen_tce_07_wide_spine
+     - linen_tce
+     - detailed placement (clock tree under way)
+     - -147.7
+     - -3,603
+     -
+     -
+     -
+     -
+     - b458be9

@@ -61,9 +61,11 @@ Open:
 
 - The slice is not signed off. One M4 spacing violation at an SRAM pin is left by the router and
   by the ECO stage (`signoff/pending`).
-- The top is not signed off and has no detailed route, GDS or sign-off run. Its global route keeps
-  12,010 tracks of overflow over the east slices with the 56 um spine (run linen_tce_06), and
-  a run with a 70 um spine is the next step.
+- The top is not signed off and has no detailed route, GDS or sign-off run. Its global route kept
+  12,010 tracks of overflow over the east slices with the 56 um spine (run linen_tce_06). The
+  flow now draws a 70 um spine and moves each bank group's gathered register to its mouth's
+  height. That floorplan is placed at -147.7 ps, on the north group's words, and is not routed yet
+  (run linen_tce_07).
 - Flat timing (`make flat-timing`) is written and seen to fail on bad inputs, but has not run on
   the final netlists, which wait on the top's route.
 - Sizes. The slice synthesizes to 41,753 cells, 1.9 times the 22,000 of the estimate, with 6,491
