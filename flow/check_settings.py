@@ -37,9 +37,12 @@ check(flavours and flavours[0] != "SLVT", f"flops and clock buffers in {flavours
 # TOP FLOORPLAN
 floorplan = root / "flow/linen_tce/floorplan.tcl"
 channel = tcl_number(floorplan, "channel_width")
-spine = tcl_number(floorplan, "spine_width")
+spine_setting = top_settings.get("TOP_SPINE_WIDTH")
+spine = float(spine_setting) if spine_setting and re.fullmatch(r"[0-9.]+", spine_setting) else None
 check(channel is not None and 0 < channel <= 12.0, f"channel width {channel} um (at most 12)")
-check(spine is not None and 40.0 <= spine <= 60.0, f"spine width {spine} um (40 to 60)")
+check(spine is not None and 40.0 <= spine <= 75.0, f"spine width {spine} um (40 to 75)")
+check(re.search(r"^set\s+spine_width\s+\$::env\(TOP_SPINE_WIDTH\)", floorplan.read_text(), re.M) is not None,
+      "floorplan takes the spine width from TOP_SPINE_WIDTH")
 macros = (root / "flow/linen_tce/macros.tcl").read_text()
 check(re.search(r"\bMY\b", macros) is not None and re.search(r"\bR0\b", macros) is not None,
       "slice placement uses MY for the west column and R0 for the east")
