@@ -51,7 +51,7 @@ Closed:
   clocks, equivalence and gate-level simulation (run tce_slice_06).
 - Both levels pass `signoff run --only lock,design,bench,coverage,mutants` with every throughput
   figure printed: 28 of 30 mutants caught at the top (19 of 20 in control logic), and the slice
-  passes its bars. `make ci` runs this and the flow checks in 16 to 23 minutes from a clean clone with an empty HOME (at c7e289b, dfe3ee5 and, last, 22.4 minutes at 07eb1d0).
+  passes its bars. `make ci` runs this and the flow checks in 16 to 23 minutes from a clean clone with an empty HOME (at c7e289b and dfe3ee5; 22.4 minutes at 07eb1d0 and 21.1 at 101b403).
 - The four-state reset simulation (`make reset-x`) finds no unknown control output at either level.
 - The scan shift check (`make scan-flush-slice`, `make scan-flush-top`) passes every chain: the
   slice's four on its sign-off netlist, and all 39 of the top's on the placed top.
