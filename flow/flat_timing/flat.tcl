@@ -102,9 +102,9 @@ foreach {name value} [concat $::env(FLAT_VARS) [list SIGNOFF_MODE $::env(FLAT_MO
 set ::clock_tree_built 1
 
 # Port budgets count from the mean arrival at the spine's registers, as in the top's own sign-off,
-# where each slice is a macro. Flat, the helper that the SDC sources would count the slices'
-# registers as well, so its register list is narrowed each time the helper is loaded.
-proc ::flat::helper_loaded {command code result op} {
+# where each slice is a macro. Flat, the sign-off SDC procedures that the SDC sources would count the slices'
+# registers as well, so its register list is narrowed each time those procedures are loaded.
+proc ::flat::procedures_loaded {command code result op} {
   if {[file tail [lindex $command end]] ne "sdc.tcl" || [info commands ::clock_arrival::latencies] eq ""} return
   if {[info commands ::clock_arrival::all_latencies] ne ""} { rename ::clock_arrival::all_latencies {} }
   rename ::clock_arrival::latencies ::clock_arrival::all_latencies
@@ -118,7 +118,7 @@ proc ::flat::helper_loaded {command code result op} {
     return $found
   }
 }
-trace add execution source leave ::flat::helper_loaded
+trace add execution source leave ::flat::procedures_loaded
 
 set here [pwd]
 cd $::env(FLAT_ROOT)
