@@ -8,7 +8,7 @@ through four 128-bit bank-group ports, reporting each tile in order. It is built
 `linen_tce`, which we call the spine. Each slice stages its output in two `fakeram_256x64`
 SRAMs, sixteen in all.
 
-| slice, routed (SRAMs at the east edge, pins on the west edge) | top, placed (placement density; the eight slices are hard macros) |
+| slice, routed after its ECO (run tce_slice_06, 5a9e644) | top, placed with the 70 um spine (placement density; run linen_tce_07, b458be9) |
 |---|---|
 | ![Routed slice](doc/images/tce_slice_routed.png) | ![Placed top](doc/images/linen_tce_placed.png) |
 
