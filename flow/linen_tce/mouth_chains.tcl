@@ -1,53 +1,8 @@
-# CHAINS INTO THE MOUTH REGISTERS
-# mouths.tcl moves each group's gathered register to the spine's east edge and its mouth register
-# to the pins, after global placement. The inverter between them stays where global placement had
-# it, and legalization can put it in another group's channel: in run linen_tce_08 group 0's words
-# ran 380 um down the east edge and back, and missed setup by 120 ps after the tree. Before global
-# routing, each such chain loses its buffers and its inverters go beside the mouth register.
-set block [ord::get_db_block]
-
-proc chain_driver {net} {
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      return [$iterm getInst]
-    }
-  }
-  return NULL
-}
-
-set buffers {}
-set inverters 0
-foreach inst [$block getInsts] {
-  if {![regexp {^u_crossbar/smem_(data|addr|mask)\\?\[\d+\\?\]} [$inst getName]]} continue
-  set net [[$inst findITerm D] getNet]
-  lassign [$inst getLocation] x y
-  while {$net ne "NULL"} {
-    set driver [chain_driver $net]
-    if {$driver eq "NULL"} break
-    set master [[$driver getMaster] getName]
-    if {[regexp {^BUF} $master]} {
-      lappend buffers $driver
-    } elseif {[regexp {^(INV|CKINV)} $master]} {
-      $driver setLocation $x $y
-      incr inverters
-    } else {
-      break
-    }
-    set net [[$driver findITerm A] getNet]
-  }
-}
-
-# remove_buffers strips every buffer when a name matches nothing, so the count is checked.
-set before [llength [get_cells -hierarchical *]]
-if {[llength $buffers]} {
-  remove_buffers {*}[lmap buffer $buffers {$buffer getName}]
-}
-set removed [expr {$before - [llength [get_cells -hierarchical *]]}]
-if {$removed != [llength $buffers]} {
-  utl::error FLW 992 "remove_buffers took $removed cells for [llength $buffers] chain buffers."
-}
+# CHAINS INTO THE MOUTH REGISTERS, AGAIN BEFORE GLOBAL ROUTING
+# mouths.tcl already puts the chains beside their mouth registers before repair; this pass takes
+# out what repair and the clock tree step put back into them, and legalizes.
+source $::env(TOP_DIR)/chain_move.tcl
 detailed_placement
-utl::info FLW 991 "Mouth chains: removed [llength $buffers] buffers, moved $inverters inverters to their mouth registers."
 
 # REPAIR BEFORE ROUTING
 # The stock global route step's repair is not used: its repair_design stopped advancing at 33,000

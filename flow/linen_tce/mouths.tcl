@@ -115,3 +115,14 @@ foreach group {0 1 2 3} {
   }
 }
 utl::info FLW 960 "Mouths: $moved cells moved beside their east pins."
+
+# The inverters between each gathered and mouth register follow the mouth register.
+source $::env(TOP_DIR)/chain_move.tcl
+
+# SCAN CHAINS, AGAIN
+# The chains were stitched at global placement, in the order of the flops' places then. The moves
+# above take mouth and gathered registers hundreds of microns away, and in run linen_tce_08 the
+# scan hops between mouth registers of different groups ran up to 1.3 ns, with about 630 slew
+# misses at global route. The chains are stitched again here, in the order of the new places.
+source $::env(SCAN_SCRIPT)
+scan_stitch_chains
