@@ -52,24 +52,30 @@ module tce_spine_slice_port #(
   // Words need no gate here, since the crossbar takes a word only in a granted slot and
   // grants start after the release counter.
   // A slice reports a block done with its last word. The word takes four registers from here to
-  // the shared-memory port and the report, through the scoreboard, three; so the report waits a
-  // cycle in done_held, and the tile status never leads the block's last word (the top bench
-  // failed with 'tile status 0 before its word ... was written' without it).
+  // the shared-memory port and the report, through the scoreboard, three. The report waits two
+  // cycles (done_held, done_late), so its tile status comes one cycle after the last word is at
+  // smem_*, as the interface requires.
   logic       done_held_valid;
   logic [5:0] done_held_tag;
   logic       done_held_error;
   logic [2:0] done_held_code;
+  logic       done_late_valid;
+  logic [5:0] done_late_tag;
+  logic       done_late_error;
+  logic [2:0] done_late_code;
 
   always_ff @(posedge clk_core) begin
     if (!reset_n) begin
       word_valid <= 1'b0;
       done_held_valid <= 1'b0;
+      done_late_valid <= 1'b0;
       finish_valid <= 1'b0;
       slot_release <= 1'b0;
     end else begin
       word_valid <= wr_valid;
       done_held_valid <= returns_enabled && done_valid;
-      finish_valid <= done_held_valid;
+      done_late_valid <= done_held_valid;
+      finish_valid <= done_late_valid;
       slot_release <= returns_enabled && dis_release;
     end
   end
@@ -82,9 +88,12 @@ module tce_spine_slice_port #(
     done_held_tag <= done_tag;
     done_held_error <= done_error;
     done_held_code <= done_code;
-    finish_tag <= done_held_tag;
-    finish_error <= done_held_error;
-    finish_code <= done_held_code;
+    done_late_tag <= done_held_tag;
+    done_late_error <= done_held_error;
+    done_late_code <= done_held_code;
+    finish_tag <= done_late_tag;
+    finish_error <= done_late_error;
+    finish_code <= done_late_code;
   end
 
 endmodule

@@ -153,6 +153,7 @@ module linen_tce_tb;
   // MEMORY IMAGE
   byte unsigned expected_writes [16384][8];
   byte unsigned written_count [16384][8];
+  int           written_cycle [16384][8];      // core cycle of the last write
   logic [7:0]   expected_mask [16384];
   logic [127:0] expected_data [16384];
   int           last_cover [16384][8];
@@ -392,6 +393,7 @@ module linen_tce_tb;
       for (int j = 0; j < 8; j++) begin
         expected_writes[a][j] = 8'd0;
         written_count[a][j] = 8'd0;
+        written_cycle[a][j] = -1;
         last_cover[a][j] = -1;
       end
     control = 32'h2;
@@ -470,8 +472,10 @@ module linen_tce_tb;
     stream_accepted = 0;
     stream_retired = 0;
     for (int a = 0; a < 16384; a++)
-      for (int j = 0; j < 8; j++)
+      for (int j = 0; j < 8; j++) begin
         written_count[a][j] = 8'd0;
+        written_cycle[a][j] = -1;
+      end
   endtask
 
   // Place blocks first and later delta words on, as a larger BASE does. No moved position may meet another tile.
@@ -608,6 +612,7 @@ module linen_tce_tb;
           fail($sformatf("word at %h position %0d written more often than its blocks write it", address, j));
         else begin
           written_count[address][j]++;
+          written_cycle[address][j] = core_cycle;
           if (written_count[address][j] == expected_writes[address][j]
               && data[16 * j +: 16] != expected_data[address][16 * j +: 16])
             fail($sformatf("word at %h position %0d holds %h, expected %h", address, j, data[16 * j +: 16],
@@ -621,6 +626,7 @@ module linen_tce_tb;
     int k;
     logic [63:0] need;
     logic [13:0] address;
+    bit same_cycle;
 
     k = stream_retired;
     if (k >= block_total || k >= stream_accepted) begin
@@ -630,12 +636,20 @@ module linen_tce_tb;
     if ({tile_error, tile_y, tile_x} != {block_error[k], block_tile[k]})
       fail($sformatf("tile status %0d: x %0d y %0d error %0d, expected x %0d y %0d error %0d", k, tile_x, tile_y,
                      tile_error, block_tile[k][11:0], block_tile[k][22:12], block_error[k]));
+    // A position takes at most one word a cycle, so a count above the need was reached earlier.
+    same_cycle = 1'b0;
     for (int w = 0; w < block_word_count[k]; w++) begin
       address = block_word_addr[k][w];
       need = block_word_need[k][w];
       for (int j = 0; j < 8; j++)
         if (written_count[address][j] < need[8 * j +: 8])
           fail($sformatf("tile status %0d before its word at %h position %0d was written", k, address, j));
+        else if (written_count[address][j] == need[8 * j +: 8] && written_cycle[address][j] == core_cycle
+                 && !same_cycle) begin
+          fail($sformatf("tile status %0d came in the same core cycle %0d as its last word at %h position %0d", k,
+                         core_cycle, address, j));
+          same_cycle = 1'b1;
+        end
     end
     if (tile_error) begin
       error_tiles_retired++;
