@@ -2,8 +2,9 @@ Linen-TCE design review
 =======================
 
 Each row is a case that failed against the first plan, worked through concretely. Rows 1 to 15
-come from the review of the plan before design work, and rows 16 to 19 from a second review of
-its reset and ordering rules. The Linen-TCE plan and the Linen-TCE interface carry every fix.
+come from the review of the plan before design work, rows 16 to 19 from a second review of
+its reset and ordering rules, and rows 20 to 24 from a review of the crossbar, done report and
+scoreboard as changed for the top's timing (RTL at 8e9e067). The Linen-TCE plan and the Linen-TCE interface carry every fix.
 
 .. csv-table::
    :header: "#", "Failing case", "Severity", "Fix, or reason for none", "Test or run"
@@ -79,3 +80,25 @@ its reset and ordering rules. The Linen-TCE plan and the Linen-TCE interface car
    19, "A reload after a register reset alone would swap in the defaults under live
    traffic.", serious, "Only a core reset reloads. A register reset leaves the core's set
    alone.", "``linen_tce_tb +test=reset_register``"
+   20, "A rated block on an idle engine: its last word is at ``smem_*`` in cycle 10 after its last
+   grant, and the done report, held one cycle at its row, reaches ``tile_valid`` in the same cycle.
+   The interface asks for the status a cycle later. The top bench counted the cycle's words before
+   its status and took the tie.", minor, "A third done register at the row. The bench now fails a
+   status that comes in the same cycle as its block's last word. The RTL at 8e9e067 failed all 12
+   top tests under that check, and the RTL at 79e67c4 passes them.", "every ``linen_tce_tb``
+   test"
+   21, "The scoreboard table sums to 47 cycles, so 24 entries, but 26 entries gave 2.037 cycles per
+   block, and the mixed-stream lifetime was the old 95 cycles.", minor, "The table has the third
+   done register, and the text gives the turnaround it leaves out and about 51 entries for the
+   mixed stream. ``SB_ENTRIES`` is set to 27 by the bench.", "``linen_tce_tb +test=workload``,
+   ``linen_tce_tb +test=mixed``"
+   22, "The plan described eight return registers under one-hot selects. Built as written, eight
+   row-width buses cross the middle cut, 2,312 bits where 70 um of spine carries about
+   1,785.", minor, "The plan describes the four row buses, each with its own phase bit.", "every
+   ``linen_tce_tb`` test, since a wrong phase loses every word"
+   23, "Shared memory that pulses a credit in the fourth cycle after the word makes the loop 17
+   cycles, and the rated stream falls to 2.125 cycles per block. The interface did not state the
+   limit.", minor, "The interface states the latest pulse that holds the rated rate.", "none: the
+   bench's shared memory pulses in the first cycle after the word"
+   24, "The plan's chains of about 1,050 spine and 1,100 slice flops are stale.", minor, "The plan
+   gives the stitched lengths.", "``make scan-flush-top``, ``make scan-flush-slice``"

@@ -67,6 +67,9 @@ Shared-memory writes
 - Shared memory must hold at least 16 words per group, pulse ``smem_credit[g]`` once for every word
   that leaves the queue, and raise ``smem_empty[g]`` only when the queue is empty and every pulse
   for it has been given.
+- The rated rate holds while the credit for a word is pulsed no later than the third cycle after
+  the word is at ``smem_*``. One cycle later, the credit loop takes 17 cycles and a group sends at
+  most 16 words in 17 cycles.
 - The words of one block leave in any order, and a slice's blocks leave in arrival order. Words of
   different slices interleave freely.
 

@@ -107,10 +107,11 @@ a slot every other cycle, with groups ascending, and gets two slots of each grou
 That is exactly what an aligned block needs.
 
 The two slices of a floorplan row (slices 2r and 2r + 1) have opposite parity, and each slice's
-return register stands at its row. Each bank group selects one of the eight return registers with a
-one-hot select of its own, decoded a cycle ahead, into a select register. A gathered register in
-the spine at the height of the group's mouth follows, and a mouth register at the east pins drives
-the port. The stages came from the top's timing:
+return register stands at its row. The row offers one word a cycle on its own row bus: a phase bit
+at the row, reset with t and toggled every cycle, picks slice 2r + (t mod 2). Bank group g takes
+row (t/2 - g) mod 4 with a one-hot select of its own, decoded a cycle ahead, into a select
+register. A gathered register in the spine at the height of the group's mouth follows, and a mouth
+register at the east pins drives the port. The stages came from the top's timing:
 
 - With the select and the wire to the east edge in one cycle, placement missed the output budget
   by 152 ps (run linen_tce 01).
@@ -209,35 +210,39 @@ Scoreboard
 in the same order to the tile-status port. An entry lives from allocation to retirement. For a
 rated block this is as follows.
 
-===================================================================  ======
-step                                                                 cycles
-===================================================================  ======
-first beat to the slice's input slot (stamp, row, slice input)       4
-second beat                                                          1
-decoder start                                                        1
-decode into staging                                                  16
-registered end                                                       1
-wait for the slice's next slot                                       0 to 1
-eight slots, then WR_LATENCY to the last word at ``wr_``             19
-done through two row registers and the scoreboard to ``tile_valid``  4
-total                                                                46 to 47
-===================================================================  ======
+=======================================================================  ======
+step                                                                     cycles
+=======================================================================  ======
+first beat to the slice's input slot (stamp, row, slice input)           4
+second beat                                                              1
+decoder start                                                            1
+decode into staging                                                      16
+registered end                                                           1
+wait for the slice's next slot                                           0 to 1
+eight slots, then WR_LATENCY to the last word at ``wr_``                 19
+done through three row registers and the scoreboard to ``tile_valid``    5
+total                                                                    47 to 48
+=======================================================================  ======
 
-That is about 31 cycles plus the decode. The done report waits a second cycle at its row because
-the last word takes four registers from the row to the port, and the tile status must not lead it.
+That is about 32 cycles plus the decode. The last word takes four registers from the row to the
+port and the done report, through the scoreboard, three. The report therefore waits two more
+cycles at its row, so the tile status comes one cycle after the last word is at ``smem_*``.
 
-- The rated stream allocates an entry every two cycles, so it needs about 47 / 2 = 24 entries.
-- A 64-token zero-run block decodes in 65 cycles instead of 16, so it lives about 95 cycles. While
-  it waits at the head, rated blocks keep arriving behind it, and they need about 95 / 2 = 47
-  entries.
+- The rated stream allocates an entry every two cycles, so the table asks for about 48 / 2 = 24
+  entries. The bench needs 27 to hold 2.0 cycles per block (26 gave 2.037 before the third done
+  register), so an entry is held about six cycles longer than the table shows, in dispatch and
+  retirement turnaround that the table leaves out.
+- A 64-token zero-run block decodes in 65 cycles instead of 16, so it lives about 97 cycles by the
+  table and about 103 with that turnaround. While it waits at the head, rated blocks keep
+  arriving behind it, and they need about 103 / 2 = 51 entries.
 - Ingress stops when every entry is allocated and resumes as the head retires. A stream with one
-  such block in every 16 rated blocks runs at 3.84 cycles per block with ``SB_ENTRIES`` = 27
+  such block in every 16 rated blocks runs at 3.87 cycles per block with ``SB_ENTRIES`` = 27
   (``linen_tce_tb +test=mixed``). Before the done report's second row register it ran at 3.88 with
   26 entries, 3.24 with 32 and 2.60 with 48. The rest of the loss is the zero-run block's four
   beats and its slice, which is busy for 65 cycles.
 
-``SB_ENTRIES`` (24 to 48) is the sizing parameter of the top. It starts at 32 and is set at the
-first synthesis to the value nearest the top's planned 17,000 cells.
+``SB_ENTRIES`` (24 to 48) is the sizing parameter of the top. It started at 32 and is set to 27,
+the smallest count that holds the rated 2.0 cycles per block.
 
 The pointer loop
 ----------------
@@ -415,8 +420,8 @@ Every flop except the synchronizers' is a scan flop.
 ======  ======  =========  ======================  ========================
 level   chains  clock      flops per chain         top ports
 ======  ======  =========  ======================  ========================
-slice   4       clk_core   about 1,100             ``scan_in[4s+c]``
-spine   6       clk_core   about 1,050             ``scan_in[37:32]``
+slice   4       clk_core   1,607 and 1,608         ``scan_in[4s+c]``
+spine   6       clk_core   about 1,300             ``scan_in[37:32]``
 spine   1       clk_reg    the register block      ``scan_in[38]``
 ======  ======  =========  ======================  ========================
 
@@ -424,7 +429,7 @@ spine   1       clk_reg    the register block      ``scan_in[38]``
 - No chain crosses a clock domain or a slice boundary, and none ends on a synchronizer's first
   stage. Slice chains connect port to port through the spine.
 - ``scan_out`` is tied to 0 in the RTL, and the flow inserts and stitches the chains.
-- Shift runs at 100 MHz, so a chain of 1,100 flops loads in 11 us.
+- Shift runs at 100 MHz, so the slice's chains of 1,608 flops load in 16 us.
 
 Sizes and margins
 -----------------
