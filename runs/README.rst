@@ -168,3 +168,13 @@ standard-cell area in um2.
      - 729 after the router's fourth pass
      -
      - 401b764
+   * - linen_tce_09_restitch
+     - linen_tce
+     - global route (three tries of its repair), not routed: RTL changed
+     - +6.0 (after the tree); -3.9 at global route, after repair
+     - 0 (after the tree); -3.9 at global route
+     - +3.5 (after the tree); +9.1 at global route
+     - 0
+     -
+     -
+     - 79b3cf3

@@ -79,5 +79,19 @@ Slew still missed after the repair, because the step repaired timing only:
   of slew on routed wires. The global route step now runs ``repair_design`` on global-route
   parasitics ahead of timing repair.
 
+The step was run twice more on the same tree database to try those changes:
+
+==========================================  ==========  =================  ===================
+after repair on global-route parasitics     first       slew repair ahead  and a second slew
+                                                                           pass, 20 ps margin
+==========================================  ==========  =================  ===================
+setup (SS)                                  +5.0 ps     +5.1 ps            -3.9 ps (TNS -3.9)
+hold (FF)                                   +10.0 ps    +10.0 ps           +9.1 ps
+slew misses                                 382         27, up to 46 ps    0
+==========================================  ==========  =================  ===================
+
+The second pass fixed 530 pins and inserted 100 buffers. The flow keeps it, since the slew limit
+holds at sign-off and a few picoseconds of setup usually come back in detailed routing.
+
 This run's RTL was then changed (the done report's third register), so it was not routed further
 or signed off.

@@ -22,7 +22,7 @@ report_tns -max
 # registers' outputs to the mouth reached 343 ps of slew, hold missed by 17 ps and setup by 101 ps.
 # Slew is repaired with scan_mode free, as at placement, then setup and hold with the flow's
 # margins, then slew once more with a margin, since hold buffers on the scan inputs load the same
-# nets (28 misses of up to 46 ps were left without that pass). The new and moved cells are
+# nets (27 misses of up to 46 ps were left without that pass). The new and moved cells are
 # legalized and their nets routed incrementally, again with -allow_congestion.
 global_route -start_incremental
 unset_case_analysis [get_ports scan_mode]
