@@ -63,23 +63,19 @@ Closed:
   linen_tce_08, 220 tracks of overflow, 28 in an earlier route of the same database that was lost,
   against 12,010 and 1,668 in runs 06 and 07).
 - RTL freeze is declared at 8e9e067. Later RTL changes need a reason from a report, a review or a
-  failing test.
+  failing test. One has followed: the review of the crossbar, done report and scoreboard change
+  (rows 20 to 24 of `doc/design_review.rst`) found that tile status came in the same cycle as the
+  block's last word at `smem_*`, where the interface asks for a cycle later. The top bench now
+  checks that rule exactly and failed all 12 tests at 8e9e067; a third done register at the row
+  (79e67c4) passes them, with coverage and mutants (same three survivors).
 
 Open:
 
 - The top is not signed off and has no routed database, GDS or sign-off run. Its detailed route
   stood at 729 violations after the router's fourth pass when the session ended (run
   linen_tce_08, `signoff/pending`). Its global route kept 220 tracks of overflow.
-- At global route the top's worst setup paths (-1,262 ps) and about 630 slew violations are scan
-  hops between the mouth registers of different groups. The chains are stitched after global
-  placement, before `mouths.tcl` moves those registers to their pins, and should be stitched again
-  after the move. Sign-off times these paths at the 10 ns shift clock, but the slew limit holds in
-  every mode.
 - Flat timing (`make flat-timing`) is written and seen to fail on bad inputs, but has not run on
   the final netlists, which wait on the top's route.
-- The crossbar's select register, the per-row phase bits and the done report's second row
-  register (8e9e067) change the plan's crossbar and scoreboard timing. They are measured by the top
-  bench but have not had the review that architecture changes get.
 - The slice's SRAM clearance is made by its ECO stage. The base floorplan (`macros.tcl`) still
   stacks the SRAMs flush, and the next full run of the slice should leave the gap there.
 - Sizes. The slice synthesizes to 41,753 cells, 1.9 times the 22,000 of the estimate, with 6,491
@@ -90,9 +86,12 @@ Open:
   the realigner's row registers (384). The locked `cells` figures are twice the estimates, which
   `signoff/pending` notes.
 - `SB_ENTRIES` is set to 27, the smallest count that keeps the rated stream at 2.0 cycles per
-  block since the done report waits a second cycle at its row (26 then gave 2.037 in
-  `signoff run --only bench`; before that change 24 gave 2.166, 25 gave 2.077 and 26 gave 2.0).
-  24 would come nearest the top's 17,000 cells.
+  block since the done report waits at its row (26 gave 2.037 with one extra done register, and
+  with two it still gives 2.000 at 27; before that change 24 gave 2.166, 25 gave 2.077 and 26 gave
+  2.0). 24 would come nearest the top's 17,000 cells.
+- The interface's latest credit pulse that holds the rated rate (the third cycle after the word)
+  is not exercised: the bench's shared memory pulses in the first cycle after the word
+  (`doc/design_review.rst`, row 23).
 
 ## Tools
 
