@@ -12,7 +12,7 @@ TOP_CORES ?= 4
 TOP_ORFS = nice $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(TOP_CONFIG) \
 	NUM_CORES=$(TOP_CORES) FLOW_VARIANT=$(TOP_VARIANT) DONT_USE_CELLS='$(ASAP7_DONT_USE)'
 
-.PHONY: top-netlist top-synth top-floorplan top-gpl top-place top-timing top-cts top-route top-clean top-check \
+.PHONY: top-netlist top-synth top-floorplan top-gpl top-place top-timing top-cts top-route top-eco top-clean top-check \
         top-early
 
 top-synth:
@@ -48,6 +48,22 @@ top-route: top-cts
 	$(TOP_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/common/report_route.tcl RUN_LOG_NAME_STEM=6_timing
 	mkdir -p doc/images
 	IMAGE_DB=$(TOP_RESULTS)/6_final.odb IMAGE_PNG=$(CURDIR)/doc/images/linen_tce_routed.png \
+	  QT_QPA_PLATFORM=offscreen nice openroad -no_init -exit flow/common/save_image.tcl
+
+# ECO ON THE ROUTED TOP
+# The last violations of the routed top are mended on its database, in a variant of its own that
+# then goes through the final report and the GDS.
+TOP_ECO_VARIANT ?= $(TOP_VARIANT)_eco
+TOP_ECO_RESULTS = $(TOP_WORK)/results/asap7/linen_tce/$(TOP_ECO_VARIANT)
+
+top-eco:
+	mkdir -p $(TOP_ECO_RESULTS)
+	for suffix in odb sdc spef; do cp $(TOP_RESULTS)/6_final.$$suffix $(TOP_ECO_RESULTS)/6_eco_source.$$suffix; done
+	cp $(TOP_RESULTS)/1_2_yosys.v $(TOP_ECO_RESULTS)/
+	$(TOP_ORFS) FLOW_VARIANT=$(TOP_ECO_VARIANT) run RUN_SCRIPT=$(CURDIR)/flow/linen_tce/eco.tcl RUN_LOG_NAME_STEM=6_eco \
+	  TOP_ECO_DRC_REPORT=$(TOP_WORK)/reports/asap7/linen_tce/$(TOP_VARIANT)/5_route_drc.rpt
+	$(TOP_ORFS) FLOW_VARIANT=$(TOP_ECO_VARIANT) do-6_report do-gds
+	IMAGE_DB=$(TOP_ECO_RESULTS)/6_final.odb IMAGE_PNG=$(CURDIR)/doc/images/linen_tce_routed.png \
 	  QT_QPA_PLATFORM=offscreen nice openroad -no_init -exit flow/common/save_image.tcl
 
 top-check:
