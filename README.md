@@ -22,21 +22,21 @@ A dash means not measured yet.
 
 | target | specification | tce_slice | linen_tce | run, commit |
 |---|---|---|---|---|
-| clk_core at SS, setup WNS (5% OCV, 27 ps uncertainty) | 909 ps | +14.6 ps, sign-off, routed, every mode | -85.3 ps after the clock tree (placement parasitics) | slice: tce_slice_07 at 14b2a28; top: linen_tce_08 at ede4ec3 |
-| hold at FF (8 ps uncertainty) | met | +6.1 ps, sign-off | +2.2 ps after the clock tree | same |
+| clk_core at SS, setup WNS (5% OCV, 27 ps uncertainty) | 909 ps | +14.6 ps, sign-off, routed, every mode | +6.2 ps after the clock tree; +5.2 ps at global route after repair | slice: tce_slice_07 at 14b2a28; top: linen_tce_10 at 79b3cf3 |
+| hold at FF (8 ps uncertainty) | met | +6.1 ps, sign-off | +4.2 ps after the clock tree; -11.5 ps at one endpoint at global route | same |
 | zero-run pointer loop | one cycle | met (setup passes at sign-off); +96.8 ps when placed | | tce_slice_06; `make slice-timing` at 889dc63 |
-| throughput, `FIGURE cycles_per_block` | top 2.0, slice 16 | 16.0 | 2.000 | `signoff run --only bench` at 8e9e067, slice in tce_slice_07 |
-| mixed stream (one 64-token zero-run block in 16) | reported | | 3.84 | `signoff run --only bench` at 8e9e067 |
+| throughput, `FIGURE cycles_per_block` | top 2.0, slice 16 | 16.0 | 2.000 | `signoff run --only bench` at 79e67c4, slice in tce_slice_07 |
+| mixed stream (one 64-token zero-run block in 16) | reported | | 3.87 | `signoff run --only bench` at 79e67c4 |
 | eight-plane blocks (three beats) | reported | | 3.00 | same |
-| unaligned tiles | reported | 18 to 32 cycles a block | 2.93 | same |
+| unaligned tiles | reported | 18 to 32 cycles a block | 3.00 | same |
 | cells | 22,000 a slice, 17,000 top | 41,753 at synthesis, 42,587 routed | 27,917 at synthesis | slice: tce_slice_06; top: `make top-synth` at 0478619 |
 | SLVT share | at most 25% | 0% routed | 0% at synthesis | `flow/check_vt.py`, tce_slice_06 |
 | utilization | slice starts at 48% | 48.0% at the start, 54% routed | | `make slice-place` at 889dc63, tce_slice_05 |
 | top channels | at most 12 um, five a side | | 11.71 to 11.92 um | `make top-place` at 0478619 |
 | routing layers | slice M6, top M7 | M6 | M7 | flow settings, `flow/check_settings.py` |
 | static IR drop | 3% a rail (1% slice, 2% top) | 0.37% (VDD), 0.36% (VSS), sign-off | not run | tce_slice_06, same in tce_slice_07 |
-| registers on both sides of a slice boundary | within 20 ps | | every slice within 9.7 ps of its spine registers (means, SS, placement parasitics) | linen_tce_08 at ede4ec3 (10.3 ps in linen_tce_06) |
-| port registers against the mean arrival | sign-off's bar (45 ps) | 16.4 ps | mouth registers within 6.8 ps (channel means) | tce_slice_07; top: linen_tce_08 at ede4ec3 |
+| registers on both sides of a slice boundary | within 20 ps | | every slice within 8.3 ps of its spine registers (means, SS, placement parasitics) | linen_tce_10 at 79b3cf3 (9.7 ps in linen_tce_08) |
+| port registers against the mean arrival | sign-off's bar (45 ps) | 16.4 ps | mouth registers within 7.5 ps (channel means) | tce_slice_07; top: linen_tce_10 at 79b3cf3 |
 | port budgets | in 450, smem 400, tile 350, tex 320 ps, reg 2 ns | slice's own: 545 ps in, 500 ps out, met | constrained, `signoff --early` passes | tce_slice_06, `make ci` |
 
 The slice is signed off: its whole sign-off run ends in SIGNOFF PASS (run tce_slice_07). The top
@@ -59,9 +59,10 @@ Closed:
   tce_slice_07 (`make scan-flush-slice`, 5 passed), and all 39 of the top's, with eight slice
   copies, on the global-route netlist of run linen_tce_08 (`make scan-flush-top`, 41 passed).
 - The top's clock tree balances each slice and each mouth channel to the spine, and its global
-  route nearly converges with a 70 um spine and a select register ahead of each mouth (run
-  linen_tce_08, 220 tracks of overflow, 28 in an earlier route of the same database that was lost,
-  against 12,010 and 1,668 in runs 06 and 07).
+  route converges with no overflow in 4 minutes (runs linen_tce_09 and 10, against 12,010, 1,668
+  and 220 tracks in runs 06 to 08). The fix was to stitch the scan chains again after the mouth
+  registers move to their pins. Setup is met after the tree (+6.2 ps) and at global route after
+  repair (+5.2 ps, run linen_tce_10).
 - RTL freeze is declared at 8e9e067. Later RTL changes need a reason from a report, a review or a
   failing test. One has followed: the review of the crossbar, done report and scoreboard change
   (rows 20 to 24 of `doc/design_review.rst`) found that tile status came in the same cycle as the
@@ -71,9 +72,10 @@ Closed:
 
 Open:
 
-- The top is not signed off and has no routed database, GDS or sign-off run. Its detailed route
-  stood at 729 violations after the router's fourth pass when the session ended (run
-  linen_tce_08, `signoff/pending`). Its global route kept 220 tracks of overflow.
+- The top is not signed off and has no routed database, GDS or sign-off run. Run linen_tce_10
+  was in detailed routing (12,160 violations after the first pass, against 17,285 in run 08), and
+  one hold endpoint (-11.5 ps) and two slew pins at global route wait for the ECO stage
+  (`make top-eco`, `signoff/pending`).
 - Flat timing (`make flat-timing`) is written and seen to fail on bad inputs, but has not run on
   the final netlists, which wait on the top's route.
 - The slice's SRAM clearance is made by its ECO stage. The base floorplan (`macros.tcl`) still
