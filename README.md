@@ -8,7 +8,7 @@ through four 128-bit bank-group ports, reporting each tile in order. It is built
 `linen_tce`, which we call the spine. Each slice stages its output in two `fakeram_256x64`
 SRAMs, sixteen in all.
 
-| slice, routed after its ECO (run tce_slice_06, 5a9e644; run tce_slice_07 moved one SRAM by 48 nm) | top, placed with the 70 um spine (placement density; run linen_tce_07, b458be9; run linen_tce_08 has no picture yet) |
+| slice, routed after its ECO (run tce_slice_06, 5a9e644; run tce_slice_07 moved one SRAM by 48 nm) | top, placed (placement density, drawn by `flow/common/save_image.tcl` with IMAGE_DENSITY set; run linen_tce_10, 79b3cf3) |
 |---|---|
 | ![Routed slice](doc/images/tce_slice_routed.png) | ![Placed top](doc/images/linen_tce_placed.png) |
 
