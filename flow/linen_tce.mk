@@ -47,7 +47,7 @@ top-route: top-cts
 	$(TOP_ORFS) do-finish do-gds
 	$(TOP_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/common/report_route.tcl RUN_LOG_NAME_STEM=6_timing
 	mkdir -p doc/images
-	IMAGE_DB=$(TOP_RESULTS)/6_final.odb IMAGE_PNG=$(CURDIR)/doc/images/linen_tce_routed.png \
+	IMAGE_DB=$(TOP_RESULTS)/6_final.odb IMAGE_PNG=$(CURDIR)/doc/images/linen_tce_routed.png IMAGE_ROUTING=1 \
 	  QT_QPA_PLATFORM=offscreen nice openroad -no_init -exit flow/common/save_image.tcl
 
 # ECO ON THE ROUTED TOP
@@ -63,7 +63,7 @@ top-eco:
 	$(TOP_ORFS) FLOW_VARIANT=$(TOP_ECO_VARIANT) run RUN_SCRIPT=$(CURDIR)/flow/linen_tce/eco.tcl RUN_LOG_NAME_STEM=6_eco \
 	  TOP_ECO_DRC_REPORT=$(TOP_WORK)/reports/asap7/linen_tce/$(TOP_VARIANT)/5_route_drc.rpt
 	$(TOP_ORFS) FLOW_VARIANT=$(TOP_ECO_VARIANT) do-6_report do-gds
-	IMAGE_DB=$(TOP_ECO_RESULTS)/6_final.odb IMAGE_PNG=$(CURDIR)/doc/images/linen_tce_routed.png \
+	IMAGE_DB=$(TOP_ECO_RESULTS)/6_final.odb IMAGE_PNG=$(CURDIR)/doc/images/linen_tce_routed.png IMAGE_ROUTING=1 \
 	  QT_QPA_PLATFORM=offscreen nice openroad -no_init -exit flow/common/save_image.tcl
 
 top-check:

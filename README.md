@@ -8,9 +8,9 @@ through four 128-bit bank-group ports, reporting each tile in order. It is built
 `linen_tce`, which we call the spine. Each slice stages its output in two `fakeram_256x64`
 SRAMs, sixteen in all.
 
-| slice, routed after its ECO (run tce_slice_06, 5a9e644; run tce_slice_07 moved one SRAM by 48 nm) | top, placed (placement density, drawn by `flow/common/save_image.tcl` with IMAGE_DENSITY set; run linen_tce_10, 79b3cf3) |
+| slice, routed after its ECO (run tce_slice_06, 5a9e644; run tce_slice_07 moved one SRAM by 48 nm) | top, routed, wires only (run linen_tce_10, 79b3cf3; the slices are drawn as outlines) |
 |---|---|
-| ![Routed slice](doc/images/tce_slice_routed.png) | ![Placed top](doc/images/linen_tce_placed.png) |
+| ![Routed slice](doc/images/tce_slice_routed.png) | ![Routed top](doc/images/linen_tce_routed.png) |
 
 The specification is `doc/plan.rst`, the ports and registers are in `doc/interface.rst`, and the
 review of the plan is in `doc/design_review.rst`.
