@@ -45,5 +45,41 @@ These go to the ECO stage on the routed database (``make top-eco``).
 Detailed route
 --------------
 
-Pass 0 ended with 12,160 violations after 20 minutes (run 08: 17,285 after 27 minutes, with 220
-tracks of global overflow).
+The router reached no violations after 30 passes and 2 hours 9 minutes on thirteen threads, and
+the flow went on to the final report and the GDS (6_final.gds, 133 MB with the slices merged):
+
+::
+
+    pass  0     1     2     3    4    5    6    7    8    9    10   11   ...  21  ...  29
+          12160 2618  2102  210  135  85   63   51   42   39   38   38   ...  4   ...  0
+
+Run 08, with 220 tracks of global overflow, had 17,285 after its first pass and 729 after its
+fourth. The wire length is 1,076,546 um, and the design area 117,938 um2 (73%, slices included).
+
+Timing of the routed database
+-----------------------------
+
+The flow's own report (``flow/common/report_route.tcl`` on 6_final.odb with its SPEF read at each
+corner):
+
+========================  ==========================================
+figure                    run 10, routed
+========================  ==========================================
+setup, SS                 -49.0 ps on ``tex_out[257]``, TNS -735.9
+hold, FF                  -19.5 ps on a scan input, TNS -228.1
+hold, SS                  -15.9 ps, TNS -157.4
+slew misses               92, the worst -36 ps
+capacitance misses        1 (-1.75 fF)
+mean clock arrival        530.6 ps at SS, 343.0 ps at FF
+========================  ==========================================
+
+- Every setup miss is a pass-through output. The ``tex_out`` registers were left where global
+  placement put them, 290 to 460 um north of their pins on the south edge (``tex_out[257]``: pin
+  at 180.0, 0.0, register at 178.2, 399.6), and five buffers carry each bit down the spine. At
+  placement these paths met. The mouth moves in ``mouths.tcl`` cover only the east ports, and the
+  ``tex_`` registers should be moved beside their north and south pins the same way.
+- The hold misses are scan inputs (``SI``, ``SE``) and the ``smem_empty`` input registers. The
+  flow repaired hold to +10 ps at global route, and the last slew pass and routing took it back.
+
+These go to the ECO stage on the routed database (``make top-eco``), which was not run in this
+session, and the next run moves the ``tex_`` registers.
