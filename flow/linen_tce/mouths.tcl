@@ -3,20 +3,36 @@
 # them out of the crowded spine cost the 400 ps output budget 155 ps (run linen_tce 02). Each
 # output register of the east interfaces, with the inverter or buffer between it and its pin, is
 # therefore moved beside its pin before repair; detailed placement then legalizes it locally.
+# The pass-through registers go beside their north and south pins the same way: in run
+# linen_tce_10 the tex_out registers sat up to 460 um from their pins and missed the 320 ps
+# output budget by 49 ps once routed.
 set block [ord::get_db_block]
 set die [$block getDieArea]
 set inset [ord::microns_to_dbu 3.0]
 set step [ord::microns_to_dbu 1.5]
 set moved 0
 
+# First place and step inward from a pin: along the east edge, or up from the south edge and down
+# from the north edge.
+proc mouth_start {die pin_box inset step} {
+  set x [expr { ([$pin_box xMin] + [$pin_box xMax]) / 2 }]
+  set y [expr { ([$pin_box yMin] + [$pin_box yMax]) / 2 }]
+  if { [$pin_box yMin] <= [$die yMin] } {
+    return [list $x [expr { [$die yMin] + $inset }] 0 $step]
+  }
+  if { [$pin_box yMax] >= [$die yMax] } {
+    return [list $x [expr { [$die yMax] - $inset }] 0 [expr { -$step }]]
+  }
+  return [list [expr { [$die xMax] - $inset }] $y [expr { -$step }] 0]
+}
+
 foreach bterm [$block getBTerms] {
   set name [$bterm getName]
-  if { [$bterm getIoType] ne "OUTPUT" || ![regexp {^(smem|tile)_} $name] } {
+  if { [$bterm getIoType] ne "OUTPUT" || ![regexp {^(smem|tile|tex)_} $name] } {
     continue
   }
   set pin_box [[lindex [$bterm getBPins] 0] getBBox]
-  set y [expr { ([$pin_box yMin] + [$pin_box yMax]) / 2 }]
-  set x [expr { [$die xMax] - $inset }]
+  lassign [mouth_start $die $pin_box $inset $step] x y dx dy
   set net [$bterm getNet]
 
   # Walk back from the pin through single-input cells to the register.
@@ -33,7 +49,8 @@ foreach bterm [$block getBTerms] {
     $driver setLocation $x $y
     $driver setPlacementStatus PLACED
     incr moved
-    set x [expr { $x - $step }]
+    set x [expr { $x + $dx }]
+    set y [expr { $y + $dy }]
     set inputs {}
     foreach iterm [$driver getITerms] {
       if { [$iterm isInputSignal] && [$iterm getNet] ne "NULL" } {
@@ -52,12 +69,11 @@ foreach bterm [$block getBTerms] {
 # smem_empty[0] reached its register 600 ps after the pin).
 foreach bterm [$block getBTerms] {
   set name [$bterm getName]
-  if { [$bterm getIoType] ne "INPUT" || ![regexp {^(smem|tile)_} $name] } {
+  if { [$bterm getIoType] ne "INPUT" || ![regexp {^(smem|tile|tex)_} $name] } {
     continue
   }
   set pin_box [[lindex [$bterm getBPins] 0] getBBox]
-  set y [expr { ([$pin_box yMin] + [$pin_box yMax]) / 2 }]
-  set x [expr { [$die xMax] - $inset }]
+  lassign [mouth_start $die $pin_box $inset $step] x y dx dy
   set net [$bterm getNet]
 
   # Walk forward from the pin through single-load cells to the register.
@@ -75,7 +91,8 @@ foreach bterm [$block getBTerms] {
     $load setLocation $x $y
     $load setPlacementStatus PLACED
     incr moved
-    set x [expr { $x - $step }]
+    set x [expr { $x + $dx }]
+    set y [expr { $y + $dy }]
     if { [[$load getMaster] isSequential] } {
       break
     }
@@ -114,7 +131,7 @@ foreach group {0 1 2 3} {
     }
   }
 }
-utl::info FLW 960 "Mouths: $moved cells moved beside their east pins."
+utl::info FLW 960 "Mouths: $moved cells moved beside their pins."
 
 # The inverters between each gathered and mouth register follow the mouth register.
 source $::env(TOP_DIR)/chain_move.tcl
