@@ -37,6 +37,13 @@ ports = ["scan_in[32]", "scan_in[33]", "scan_in[34]", "scan_in[35]", "scan_in[36
 stage = "layout"
 reason = "the spine's seven chains are stitched on the placed database, and the RTL ties their outputs low"
 
+[[allow]]
+what = "unread_input"
+names = ["reg_wdata[14]", "reg_wdata[15]", "reg_wdata[16]", "reg_wdata[17]", "reg_wdata[18]", "reg_wdata[19]",
+         "reg_wdata[20]", "reg_wdata[21]", "reg_wdata[22]", "reg_wdata[23]", "reg_wdata[24]", "reg_wdata[25]",
+         "reg_wdata[26]", "reg_wdata[27]", "reg_wdata[28]", "reg_wdata[29]", "reg_wdata[30]", "reg_wdata[31]"]
+reason = "the widest writable register field is [13:0] (SURFACE_BASE and LINE_PITCH), and the interface has unused bits ignore writes"
+
 # CROSSINGS
 [[crossing]]
 scheme = "other"
