@@ -81,5 +81,48 @@ mean clock arrival        530.6 ps at SS, 343.0 ps at FF
 - The hold misses are scan inputs (``SI``, ``SE``) and the ``smem_empty`` input registers. The
   flow repaired hold to +10 ps at global route, and the last slew pass and routing took it back.
 
-These go to the ECO stage on the routed database (``make top-eco``), which was not run in this
-session, and the next run moves the ``tex_`` registers.
+Sign-off checks on the routed database
+--------------------------------------
+
+The sign-off command was run on variant ``r10`` in four parts at once, each with ``--only`` and
+an ``--out`` of its own (``-D top_variant=r10``), so this is no sign-off run:
+
+==========================================================  ========================================
+checks                                                      result
+==========================================================  ========================================
+size, equiv, rtl, crossings, levels                         pass (29,741 cells at synthesis)
+structure                                                   failed on 18 unread ``reg_wdata`` bits,
+                                                            which the interface says are ignored;
+                                                            passes with them listed under [[allow]]
+placement, grid, macros, power                              pass (antenna: the kit has no rules)
+lvs                                                         pass
+parasitics, corners                                         pass
+slack                                                       fail, 12 of 45 items
+electrical                                                  fail, 19 of 19 items
+==========================================================  ========================================
+
+The slack misses, at sign-off's own extraction::
+
+    setup/func/SS: -0.029679 ns, u_crossbar/row_odd[0]$_SDFF_PN0_/QN to
+                   u_crossbar/g_mouths[1].selected_word[103]$_DFF_P_/D; 24 endpoints miss
+    output_setup/func/SS: -0.040364 ns, u_passthrough/tex_out[257]$_DFF_P_/QN to tex_out[257]; 18 miss
+    hold/func/FF: -0.012354 ns, scan_in[34] to u_dispatch/dis_data[589]$_DFFE_PP_/SI; 15 miss
+    setup/shift/SS: -0.23889 ns, rst_core_n to u_crossbar/smem_valid[3]$_SDFF_PN0_/D; 4 miss
+    (capture as shift; TT as well, by less)
+
+- The row phase bits each drive a 149-bit row mux, and after routing one group's select register
+  misses by 30 ps.
+- ``tex_out`` is the placement fault above.
+- The shift and capture misses are the 500 ps bound on the raw resets. With ``scan_mode`` high the
+  reset bypasses its synchronizer and reaches every resettable flop, among them the mouth
+  registers at the east pins, 700 ps away. The flow holds ``scan_mode`` low and never sees these
+  paths. Either the flow repairs them in a test-mode scenario as well, or the test modes bound the
+  raw reset by the shift clock, with the reason written, since the tester changes it only between
+  clock pulses.
+- Slew misses 89 pins at SS, the worst 411 ps against 320 on ``SE`` pins of the mouth registers,
+  and one pin misses its capacitance by 1.2 fF. The scan enable tree to the mouths was repaired
+  at global route and lengthened by routing.
+
+The ECO stage (``make top-eco``, variant ``r10_eco``) was started on this database: it repaired
+102 slew pins (65 buffers) and 307 hold endpoints (263 buffers) and rerouted 803 nets. Its result
+was not signed off in this session. The next run also moves the ``tex_`` registers.

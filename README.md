@@ -72,10 +72,15 @@ Closed:
 
 Open:
 
-- The top is not signed off and has no routed database, GDS or sign-off run. Run linen_tce_10
-  was in detailed routing (12,160 violations after the first pass, against 17,285 in run 08), and
-  one hold endpoint (-11.5 ps) and two slew pins at global route wait for the ECO stage
-  (`make top-eco`, `signoff/pending`).
+- The top is routed but not signed off. Run linen_tce_10 routed with no violations after 30
+  passes and has its GDS. Its sign-off checks were run in parts (`--only`), which is no sign-off
+  run. Equivalence, the RTL match, structure, crossings, placement, grid, macros, power, LVS,
+  parasitics and corners pass. Slack and electrical fail: setup by 29.7 ps on a row phase bit,
+  the `tex_out` outputs by 40.4 ps (their registers sat up to 460 um from the south pins), hold by
+  12.4 ps on a scan input at FF, the 500 ps raw-reset bound by 238.9 ps in shift and capture, and
+  89 slew pins. The ECO stage (`make top-eco`) and the move of the `tex_` registers to their pins
+  (`mouths.tcl`) answer the first four, but neither has been signed off
+  (`runs/linen_tce_10_tile_status.rst`, `signoff/pending`).
 - Flat timing (`make flat-timing`) is written and seen to fail on bad inputs, but has not run on
   the final netlists, which wait on the top's route.
 - The slice's SRAM clearance is made by its ECO stage. The base floorplan (`macros.tcl`) still
