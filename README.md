@@ -79,7 +79,7 @@ Open:
   the `tex_out` outputs by 40.4 ps (their registers sat up to 460 um from the south pins), hold by
   12.4 ps on a scan input at FF, the 500 ps raw-reset bound by 238.9 ps in shift and capture, and
   89 slew pins. The ECO stage (`make top-eco`) and the move of the `tex_` registers to their pins
-  (`mouths.tcl`) answer the first four, but neither has been signed off
+  (`mouths.tcl`) answer the first three, but neither has been signed off. The reset bound in the test modes needs the flow to time them too, or a bound by the shift clock with a written reason
   (`runs/linen_tce_10_tile_status.rst`, `signoff/pending`).
 - Flat timing (`make flat-timing`) is written and seen to fail on bad inputs, but has not run on
   the final netlists, which wait on the top's route.
