@@ -94,7 +94,11 @@ size, equiv, rtl, crossings, levels                         pass (29,741 cells a
 structure                                                   failed on 18 unread ``reg_wdata`` bits,
                                                             which the interface says are ignored;
                                                             passes with them listed under [[allow]]
-placement, grid, macros, power                              pass (antenna: the kit has no rules)
+placement, grid, macros, power, routing                     pass (antenna: the kit has no rules);
+                                                            251.3 mW with each slice at its own
+                                                            25.59 mW
+ir                                                          fail: VDD 2.97%, VSS 3.53% (at most 2%),
+                                                            worst in the south slices
 lvs                                                         pass
 parasitics, corners                                         pass
 slack                                                       fail, 12 of 45 items
@@ -122,6 +126,10 @@ The slack misses, at sign-off's own extraction::
 - Slew misses 89 pins at SS, the worst 411 ps against 320 on ``SE`` pins of the mouth registers,
   and one pin misses its capacitance by 1.2 fF. The scan enable tree to the mouths was repaired
   at global route and lengthened by routing.
+
+- The static drop peaks in the south slices (20.8 mV on VDD at u_slice_7, 24.7 mV on VSS at
+  u_slice_6), with the 198 and 180 bump points of the configuration. The slice alone drops 0.37%,
+  so the top's grid feeds the slices too weakly. It was not analysed further in this session.
 
 The ECO stage (``make top-eco``, variant ``r10_eco``) was started on this database: it repaired
 102 slew pins (65 buffers) and 307 hold endpoints (263 buffers) and rerouted 803 nets. Its result

@@ -34,7 +34,7 @@ A dash means not measured yet.
 | utilization | slice starts at 48% | 48.0% at the start, 54% routed | | `make slice-place` at 889dc63, tce_slice_05 |
 | top channels | at most 12 um, five a side | | 11.71 to 11.92 um | `make top-place` at 0478619 |
 | routing layers | slice M6, top M7 | M6 | M7 | flow settings, `flow/check_settings.py` |
-| static IR drop | 3% a rail (1% slice, 2% top) | 0.37% (VDD), 0.36% (VSS), sign-off | not run | tce_slice_06, same in tce_slice_07 |
+| static IR drop | 3% a rail (1% slice, 2% top) | 0.37% (VDD), 0.36% (VSS), sign-off | 2.97% (VDD), 3.53% (VSS), missed | tce_slice_06, same in tce_slice_07; top: `signoff run --only` on linen_tce_10 |
 | registers on both sides of a slice boundary | within 20 ps | | every slice within 8.3 ps of its spine registers (means, SS, placement parasitics) | linen_tce_10 at 79b3cf3 (9.7 ps in linen_tce_08) |
 | port registers against the mean arrival | sign-off's bar (45 ps) | 16.4 ps | mouth registers within 7.5 ps (channel means) | tce_slice_07; top: linen_tce_10 at 79b3cf3 |
 | port budgets | in 450, smem 400, tile 350, tex 320 ps, reg 2 ns | slice's own: 545 ps in, 500 ps out, met | constrained, `signoff --early` passes | tce_slice_06, `make ci` |
@@ -74,12 +74,15 @@ Open:
 
 - The top is routed but not signed off. Run linen_tce_10 routed with no violations after 30
   passes and has its GDS. Its sign-off checks were run in parts (`--only`), which is no sign-off
-  run. Equivalence, the RTL match, structure, crossings, placement, grid, macros, power, LVS,
-  parasitics and corners pass. Slack and electrical fail: setup by 29.7 ps on a row phase bit,
+  run. Equivalence, the RTL match, structure, crossings, placement, grid, macros, power, routing,
+  LVS, parasitics and corners pass. Static IR drop fails (VDD 2.97%, VSS 3.53% against 2%, worst
+  in the south slices). Slack and electrical fail: setup by 29.7 ps on a row phase bit,
   the `tex_out` outputs by 40.4 ps (their registers sat up to 460 um from the south pins), hold by
   12.4 ps on a scan input at FF, the 500 ps raw-reset bound by 238.9 ps in shift and capture, and
   89 slew pins. The ECO stage (`make top-eco`) and the move of the `tex_` registers to their pins
-  (`mouths.tcl`) answer the first three, but neither has been signed off. The reset bound in the test modes needs the flow to time them too, or a bound by the shift clock with a written reason
+  (`mouths.tcl`) answer the first three, but neither has been signed off. The reset bound in the
+  test modes needs the flow to time those modes too, or a bound by the shift clock with a written
+  reason.
   (`runs/linen_tce_10_tile_status.rst`, `signoff/pending`).
 - Flat timing (`make flat-timing`) is written and seen to fail on bad inputs, but has not run on
   the final netlists, which wait on the top's route.
