@@ -22,8 +22,8 @@ A dash means not measured yet.
 
 | target | specification | tce_slice | linen_tce | run, commit |
 |---|---|---|---|---|
-| clk_core at SS, setup WNS (5% OCV, 27 ps uncertainty) | 909 ps | +14.6 ps, sign-off, routed, every mode | +6.2 ps after the clock tree; +5.2 ps at global route after repair | slice: tce_slice_07 at 14b2a28; top: linen_tce_10 at 79b3cf3 |
-| hold at FF (8 ps uncertainty) | met | +6.1 ps, sign-off | +4.2 ps after the clock tree; -11.5 ps at one endpoint at global route | same |
+| clk_core at SS, setup WNS (5% OCV, 27 ps uncertainty) | 909 ps | +14.6 ps, sign-off, routed, every mode | -29.7 ps routed (sign-off's slack check, run in parts; -40.4 ps on `tex_out` outputs); +6.2 ps after the clock tree | slice: tce_slice_07 at 14b2a28; top: linen_tce_10 at 79b3cf3 |
+| hold at FF (8 ps uncertainty) | met | +6.1 ps, sign-off | -12.4 ps routed on a scan input (sign-off, in parts); +4.2 ps after the clock tree | same |
 | zero-run pointer loop | one cycle | met (setup passes at sign-off); +96.8 ps when placed | | tce_slice_06; `make slice-timing` at 889dc63 |
 | throughput, `FIGURE cycles_per_block` | top 2.0, slice 16 | 16.0 | 2.000 | `signoff run --only bench` at 79e67c4, slice in tce_slice_07 |
 | mixed stream (one 64-token zero-run block in 16) | reported | | 3.87 | `signoff run --only bench` at 79e67c4 |
