@@ -100,7 +100,10 @@ placement, grid, macros, power, routing                     pass (antenna: the k
 ir                                                          fail: VDD 2.97%, VSS 3.53% (at most 2%),
                                                             worst in the south slices
 lvs                                                         pass
-parasitics, corners                                         pass
+parasitics, corners, sdc, constrained, exceptions           pass
+clocks                                                      fail: one clock pin at TT, 67.0 ps of
+                                                            slew against 60 (a done register of
+                                                            slice port 6)
 slack                                                       fail, 12 of 45 items
 electrical                                                  fail, 19 of 19 items
 ==========================================================  ========================================
@@ -130,6 +133,25 @@ The slack misses, at sign-off's own extraction::
 - The static drop peaks in the south slices (20.8 mV on VDD at u_slice_7, 24.7 mV on VSS at
   u_slice_6), with the 198 and 180 bump points of the configuration. The slice alone drops 0.37%,
   so the top's grid feeds the slices too weakly. It was not analysed further in this session.
+
+Flat timing
+-----------
+
+``make flat-timing FLAT_TOP_RUN=build/signoff/top_timing FLAT_MODES=func`` linked this netlist and
+parasitics with the slice's sign-off run (tce_slice_07), eight copies, in sta:
+
+::
+
+    run      setup WNS  setup TNS  hold WNS  hold TNS  boundary hold  boundary skew  spine ins.  slice ins.
+    func SS  -40.4      -573.9     3.3       0.0       21.6           -77.2          530.6       570.1
+    func FF  177.7      0.0        -12.4     -65.3     -1.5           -61.5          343.0       361.2
+    FAIL func SS: boundary skew -77.2 ps (u_dispatch/dis_data[972]$_DFFE_PP_/CLK ->
+         u_slice_7/u_input_buffer/beat_data[204]$_DFF_P_/CLK), over 20 ps
+
+The slices' mean insertion (570.1 ps at SS) lies 39.5 ps behind the spine's (530.6 ps), and the
+worst single pair across a slice boundary differs by 77.2 ps, although the tree step balanced
+each slice's trunk to within 8.3 ps of the spine registers' mean on placement parasitics. Hold
+into the slices misses by 1.5 ps at FF. Shift and capture were not run.
 
 The ECO stage (``make top-eco``, variant ``r10_eco``) was started on this database: it repaired
 102 slew pins (65 buffers) and 307 hold endpoints (263 buffers) and rerouted 803 nets. Its result

@@ -35,7 +35,7 @@ A dash means not measured yet.
 | top channels | at most 12 um, five a side | | 11.71 to 11.92 um | `make top-place` at 0478619 |
 | routing layers | slice M6, top M7 | M6 | M7 | flow settings, `flow/check_settings.py` |
 | static IR drop | 3% a rail (1% slice, 2% top) | 0.37% (VDD), 0.36% (VSS), sign-off | 2.97% (VDD), 3.53% (VSS), missed | tce_slice_06, same in tce_slice_07; top: `signoff run --only` on linen_tce_10 |
-| registers on both sides of a slice boundary | within 20 ps | | every slice within 8.3 ps of its spine registers (means, SS, placement parasitics) | linen_tce_10 at 79b3cf3 (9.7 ps in linen_tce_08) |
+| registers on both sides of a slice boundary | within 20 ps | | missed: 77.2 ps at the worst pair in flat timing (routed, SS); the tree step put each slice within 8.3 ps of the spine's mean on placement parasitics | linen_tce_10 at 79b3cf3, `make flat-timing` (func) |
 | port registers against the mean arrival | sign-off's bar (45 ps) | 16.4 ps | mouth registers within 7.5 ps (channel means) | tce_slice_07; top: linen_tce_10 at 79b3cf3 |
 | port budgets | in 450, smem 400, tile 350, tex 320 ps, reg 2 ns | slice's own: 545 ps in, 500 ps out, met | constrained, `signoff --early` passes | tce_slice_06, `make ci` |
 
@@ -84,8 +84,10 @@ Open:
   test modes needs the flow to time those modes too, or a bound by the shift clock with a written
   reason.
   (`runs/linen_tce_10_tile_status.rst`, `signoff/pending`).
-- Flat timing (`make flat-timing`) is written and seen to fail on bad inputs, but has not run on
-  the final netlists, which wait on the top's route.
+- Flat timing (`make flat-timing`, func mode only) on run linen_tce_10 fails: setup -40.4 ps,
+  hold -12.4 ps, hold into the slices -1.5 ps, and 77.2 ps of skew across a slice boundary
+  against 20 ps, with the slices' registers clocked 39.5 ps after the spine's on average. Shift
+  and capture were not run.
 - The slice's SRAM clearance is made by its ECO stage. The base floorplan (`macros.tcl`) still
   stacks the SRAMs flush, and the next full run of the slice should leave the gap there.
 - Sizes. The slice synthesizes to 41,753 cells, 1.9 times the 22,000 of the estimate, with 6,491
