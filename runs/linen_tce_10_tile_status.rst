@@ -153,6 +153,22 @@ worst single pair across a slice boundary differs by 77.2 ps, although the tree 
 each slice's trunk to within 8.3 ps of the spine registers' mean on placement parasitics. Hold
 into the slices misses by 1.5 ps at FF. Shift and capture were not run.
 
-The ECO stage (``make top-eco``, variant ``r10_eco``) was started on this database: it repaired
-102 slew pins (65 buffers) and 307 hold endpoints (263 buffers) and rerouted 803 nets. Its result
-was not signed off in this session. The next run also moves the ``tex_`` registers.
+The ECO stage (``make top-eco``, variant ``r10_eco``) was tried on this database with four
+threads while the sign-off parts ran. On the extracted parasitics it repaired 102 slew pins (65
+buffers), took setup from -49.0 to +5.1 ps by resizing 60 cells and hold to +10.0 ps with 263
+buffers, and rerouted 803 nets. Its detailed route stood at 1,501 violations halfway through the
+first pass after 25 minutes, and it was stopped for lack of time, so it has no routed result.
+
+The scan shift check on this netlist (``make scan-flush-top`` with the partial run's
+``layout/final.v``) passes all 41 tests: 7,984 scan flops in seven chains and the eight slice
+copies.
+
+Next
+----
+
+- Move the ``tex_`` registers to their pins (committed in ``mouths.tcl``, not run yet).
+- Run the ECO stage with the machine to itself.
+- Time the test modes' raw-reset bound in the flow, or bound it by the shift clock with a reason.
+- Strengthen the top grid over the south slices for IR drop.
+- Balance the slices' leaves against the spine registers across each boundary, not only by the
+  means.

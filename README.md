@@ -57,7 +57,7 @@ Closed:
 - The four-state reset simulation (`make reset-x`) finds no unknown control output at either level.
 - The scan shift check passes every chain: the slice's four on its sign-off netlist of run
   tce_slice_07 (`make scan-flush-slice`, 5 passed), and all 39 of the top's, with eight slice
-  copies, on the global-route netlist of run linen_tce_08 (`make scan-flush-top`, 41 passed).
+  copies, on the routed netlist of run linen_tce_10 (`make scan-flush-top`, 41 passed).
 - The top's clock tree balances each slice and each mouth channel to the spine, and its global
   route converges with no overflow in 4 minutes (runs linen_tce_09 and 10, against 12,010, 1,668
   and 220 tracks in runs 06 to 08). The fix was to stitch the scan chains again after the mouth
