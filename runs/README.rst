@@ -178,3 +178,13 @@ standard-cell area in um2.
      -
      -
      - 79b3cf3
+   * - linen_tce_10_tile_status
+     - linen_tce
+     - routed with its GDS; sign-off checks in parts, slack, electrical, clocks and ir fail
+     - -29.7 (sign-off, SS; -40.4 on tex_out outputs)
+     - -573.9 (flat timing, SS)
+     - -12.4 (sign-off, FF)
+     - 0
+     - 0 (router)
+     - 6,279
+     - 79b3cf3
