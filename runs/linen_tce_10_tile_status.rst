@@ -101,6 +101,9 @@ ir                                                          fail: VDD 2.97%, VSS
                                                             worst in the south slices
 lvs                                                         pass
 parasitics, corners, sdc, constrained, exceptions           pass
+drc                                                         not finished: 56 of 335 windows in
+                                                            about 40 minutes, stopped with the
+                                                            session
 clocks                                                      fail: one clock pin at TT, 67.0 ps of
                                                             slew against 60 (a done register of
                                                             slice port 6)

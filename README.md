@@ -75,7 +75,8 @@ Open:
 - The top is routed but not signed off. Run linen_tce_10 routed with no violations after 30
   passes and has its GDS. Its sign-off checks were run in parts (`--only`), which is no sign-off
   run. Equivalence, the RTL match, structure, crossings, placement, grid, macros, power, routing,
-  LVS, parasitics and corners pass. Static IR drop fails (VDD 2.97%, VSS 3.53% against 2%, worst
+  LVS, parasitics and corners pass. The DRC deck had worked through 56 of its 335 windows when
+  the session ended, so DRC is not judged. Static IR drop fails (VDD 2.97%, VSS 3.53% against 2%, worst
   in the south slices). Slack and electrical fail: setup by 29.7 ps on a row phase bit,
   the `tex_out` outputs by 40.4 ps (their registers sat up to 460 um from the south pins), hold by
   12.4 ps on a scan input at FF, the 500 ps raw-reset bound by 238.9 ps in shift and capture, and
