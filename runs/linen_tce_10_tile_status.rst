@@ -60,7 +60,9 @@ Timing of the routed database
 -----------------------------
 
 The flow's own report (``flow/common/report_route.tcl`` on 6_final.odb with its SPEF read at each
-corner):
+corner). Its ``slack`` lines print as the worst the first path of the first group, which here is a
+reset bound (343.0 ps at SS), so the setup figure below comes from its ``report_checks`` instead.
+That script fault is not fixed yet.
 
 ========================  ==========================================
 figure                    run 10, routed
@@ -76,8 +78,9 @@ mean clock arrival        530.6 ps at SS, 343.0 ps at FF
 - Every setup miss is a pass-through output. The ``tex_out`` registers were left where global
   placement put them, 290 to 460 um north of their pins on the south edge (``tex_out[257]``: pin
   at 180.0, 0.0, register at 178.2, 399.6), and five buffers carry each bit down the spine. At
-  placement these paths met. The mouth moves in ``mouths.tcl`` cover only the east ports, and the
-  ``tex_`` registers should be moved beside their north and south pins the same way.
+  placement these paths met. The mouth moves in ``mouths.tcl`` covered only the east ports. They
+  now move the ``tex_`` registers beside their north and south pins too, which no run has used
+  yet.
 - The hold misses are scan inputs (``SI``, ``SE``) and the ``smem_empty`` input registers. The
   flow repaired hold to +10 ps at global route, and the last slew pass and routing took it back.
 
@@ -132,7 +135,6 @@ The slack misses, at sign-off's own extraction::
 - Slew misses 89 pins at SS, the worst 411 ps against 320 on ``SE`` pins of the mouth registers,
   and one pin misses its capacitance by 1.2 fF. The scan enable tree to the mouths was repaired
   at global route and lengthened by routing.
-
 - The static drop peaks in the south slices (20.8 mV on VDD at u_slice_7, 24.7 mV on VSS at
   u_slice_6), with the 198 and 180 bump points of the configuration. The slice alone drops 0.37%,
   so the top's grid feeds the slices too weakly. It was not analysed further in this session.
