@@ -60,9 +60,9 @@ Timing of the routed database
 -----------------------------
 
 The flow's own report (``flow/common/report_route.tcl`` on 6_final.odb with its SPEF read at each
-corner). Its ``slack`` lines print as the worst the first path of the first group, which here is a
-reset bound (343.0 ps at SS), so the setup figure below comes from its ``report_checks`` instead.
-That script fault is not fixed yet.
+corner). Its ``slack`` lines first printed as the worst the first path of the first group, here a
+reset bound (343.0 ps at SS). The script now takes the least slack over the groups, and run
+again on this database it prints -49.0 ps at SS and -19.5 ps at FF.
 
 ========================  ==========================================
 figure                    run 10, routed

@@ -11,7 +11,11 @@ set_propagated_clock [all_clocks]
 # SLACK BY CORNER
 foreach corner $::env(CORNERS) {
   foreach delay {max min} {
-    set worst [get_property [lindex [find_timing_paths -path_delay $delay -scenes $corner] 0] slack]
+    set worst ""
+    foreach path [find_timing_paths -path_delay $delay -scenes $corner -group_path_count 1] {
+      set slack [get_property $path slack]
+      if {$worst eq "" || $slack < $worst} { set worst $slack }
+    }
     set total 0.0
     foreach path [find_timing_paths -path_delay $delay -scenes $corner -group_path_count 100000 \
                     -endpoint_path_count 1 -slack_max 0] {
