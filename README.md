@@ -29,7 +29,7 @@ A dash means not measured yet.
 | mixed stream (one 64-token zero-run block in 16) | reported | | 3.87 | `signoff run --only bench` at 79e67c4 |
 | eight-plane blocks (three beats) | reported | | 3.00 | same |
 | unaligned tiles | reported | 18 to 32 cycles a block | 3.00 | same |
-| cells | 22,000 a slice, 17,000 top | 41,753 at synthesis, 42,587 routed | 27,917 at synthesis | slice: tce_slice_06; top: `make top-synth` at 0478619 |
+| cells | 22,000 a slice, 17,000 top | 41,753 at synthesis, 42,587 routed | 29,741 at synthesis | slice: tce_slice_06; top: sign-off's size check on linen_tce_10 at 79e67c4 |
 | SLVT share | at most 25% | 0% routed | 0% at synthesis | `flow/check_vt.py`, tce_slice_06 |
 | utilization | slice starts at 48% | 48.0% at the start, 54% routed | | `make slice-place` at 889dc63, tce_slice_05 |
 | top channels | at most 12 um, five a side | | 11.71 to 11.92 um | `make top-place` at 0478619 |
@@ -51,7 +51,7 @@ Closed:
   drop, clocks, equivalence and gate-level simulation (run tce_slice_07). The last routing
   violation, at an SRAM pin, went when the ECO moved the upper SRAM one M4 pitch up.
 - Both levels pass `signoff run --only lock,design,bench,coverage,mutants` with every throughput
-  figure printed, the top at 8e9e067, and coverage is in CI. `make ci` runs this and the flow
+  figure printed, the top at 79e67c4, and coverage is in CI. `make ci` runs this and the flow
   checks from a clean clone with an empty HOME: green in 16.9 minutes at 766cd72 and 21.1 at f4abe77 (16 to 23 minutes
   at earlier commits).
 - The four-state reset simulation (`make reset-x`) finds no unknown control output at either level.
@@ -76,15 +76,14 @@ Open:
   passes and has its GDS. Its sign-off checks were run in parts (`--only`), which is no sign-off
   run. Equivalence, the RTL match, structure, crossings, placement, grid, macros, power, routing,
   LVS, parasitics and corners pass. The DRC deck had worked through 56 of its 335 windows when
-  the session ended, so DRC is not judged. Static IR drop fails (VDD 2.97%, VSS 3.53% against 2%, worst
-  in the south slices). Slack and electrical fail: setup by 29.7 ps on a row phase bit,
+  the session ended, so DRC is not judged. Static IR drop fails (VDD 2.97%, VSS 3.53% against
+  2%, worst in the south slices). Slack and electrical fail: setup by 29.7 ps on a row phase bit,
   the `tex_out` outputs by 40.4 ps (their registers sat up to 460 um from the south pins), hold by
   12.4 ps on a scan input at FF, the 500 ps raw-reset bound by 238.9 ps in shift and capture, and
   89 slew pins. The ECO stage (`make top-eco`) and the move of the `tex_` registers to their pins
   (`mouths.tcl`) answer the first three, but neither has been signed off. The reset bound in the
   test modes needs the flow to time those modes too, or a bound by the shift clock with a written
-  reason.
-  (`runs/linen_tce_10_tile_status.rst`, `signoff/pending`).
+  reason (`runs/linen_tce_10_tile_status.rst`, `signoff/pending`).
 - Flat timing (`make flat-timing`, func mode only) on run linen_tce_10 fails: setup -40.4 ps,
   hold -12.4 ps, hold into the slices -1.5 ps, and 77.2 ps of skew across a slice boundary
   against 20 ps, with the slices' registers clocked 39.5 ps after the spine's on average. Shift
@@ -92,7 +91,7 @@ Open:
 - The slice's SRAM clearance is made by its ECO stage. The base floorplan (`macros.tcl`) still
   stacks the SRAMs flush, and the next full run of the slice should leave the gap there.
 - Sizes. The slice synthesizes to 41,753 cells, 1.9 times the 22,000 of the estimate, with 6,491
-  flops against the planned 4,300; the spine to 27,917 against 17,000. Nothing was padded or cut.
+  flops against the planned 4,300; the spine to 29,741 against 17,000 (27,917 at 0478619). Nothing was padded or cut.
   ASAP7's scan flops have only an inverted output, so every flop brings an inverter (about 5,050 in
   the slice and 6,200 in the spine), synthesis without ABC maps to smaller cells, and the plan's
   flop count left out the slice's boundary input registers (323), its staging records (1,344) and
