@@ -30,14 +30,14 @@ A dash means not measured yet.
 | eight-plane blocks (three beats) | reported | | 3.00 | same |
 | unaligned tiles | reported | 18 to 32 cycles a block | 3.00 | same |
 | cells | 22,000 a slice, 17,000 top | 41,753 at synthesis, 42,587 routed | 29,741 at synthesis | slice: tce_slice_06; top: sign-off's size check on linen_tce_10 at 79e67c4 |
-| SLVT share | at most 25% | 0% routed | 0% at synthesis | `flow/check_vt.py`, tce_slice_06 |
-| utilization | slice starts at 48% | 48.0% at the start, 54% routed | | `make slice-place` at 889dc63, tce_slice_05 |
+| SLVT share | at most 25% | 0% routed | 0% routed (40,453 cells: 11,999 LVT, 28,454 RVT) | `flow/check_vt.py`, tce_slice_06; top: linen_tce_10 at 79b3cf3 |
+| utilization | slice starts at 48% | 48.0% at the start, 54% routed | 73% routed, slices counted as cells (117,938 um2) | `make slice-place` at 889dc63, tce_slice_05; top: linen_tce_10 final report |
 | top channels | at most 12 um, five a side | | 11.71 to 11.92 um | `make top-place` at 0478619 |
 | routing layers | slice M6, top M7 | M6 | M7 | flow settings, `flow/check_settings.py` |
 | static IR drop | 3% a rail (1% slice, 2% top) | 0.37% (VDD), 0.36% (VSS), sign-off | 2.97% (VDD), 3.53% (VSS), missed | tce_slice_06, same in tce_slice_07; top: `signoff run --only` on linen_tce_10 |
 | registers on both sides of a slice boundary | within 20 ps | | missed: 77.2 ps at the worst pair in flat timing (routed, SS); the tree step put each slice within 8.3 ps of the spine's mean on placement parasitics | linen_tce_10 at 79b3cf3, `make flat-timing` (func) |
 | port registers against the mean arrival | sign-off's bar (45 ps) | 16.4 ps | mouth registers within 7.5 ps (channel means) | tce_slice_07; top: linen_tce_10 at 79b3cf3 |
-| port budgets | in 450, smem 400, tile 350, tex 320 ps, reg 2 ns | slice's own: 545 ps in, 500 ps out, met | constrained, `signoff --early` passes | tce_slice_06, `make ci` |
+| port budgets | in 450, smem 400, tile 350, tex 320 ps, reg 2 ns | slice's own: 545 ps in, 500 ps out, met | routed: `tex_out` misses by 40.4 ps (18 outputs), the other ports meet; `signoff --early` passes | tce_slice_06, `make ci`; top: sign-off's slack check in parts on linen_tce_10 at 79b3cf3 |
 
 The slice is signed off: its whole sign-off run ends in SIGNOFF PASS (run tce_slice_07). The top
 is not. The open items are listed in `signoff/pending` and in the section below.
@@ -80,7 +80,7 @@ Open:
   2%, worst in the south slices). Slack and electrical fail: setup by 29.7 ps on a row phase bit,
   the `tex_out` outputs by 40.4 ps (their registers sat up to 460 um from the south pins), hold by
   12.4 ps on a scan input at FF, the 500 ps raw-reset bound by 238.9 ps in shift and capture, and
-  89 slew pins. The ECO stage (`make top-eco`) and the move of the `tex_` registers to their pins
+  89 slew pins, and the clocks check fails on one clock pin at TT (67.0 ps of slew against 60). The ECO stage (`make top-eco`) and the move of the `tex_` registers to their pins
   (`mouths.tcl`) answer the first three, but neither has been signed off. The reset bound in the
   test modes needs the flow to time those modes too, or a bound by the shift clock with a written
   reason (`runs/linen_tce_10_tile_status.rst`, `signoff/pending`).
