@@ -12,10 +12,17 @@ set_dont_use $::env(DONT_USE_CELLS)
 # setup +138.3 ps and hold -84.0 ps against -49.0 and -19.5 ps on the same database.
 source $::env(TOP_DIR)/grid_rebuild.tcl
 
-foreach corner $::env(CORNERS) {
-  read_spef -corner $corner $::env(RESULTS_DIR)/6_eco_source.spef
-}
+# PARASITICS
+# The resizer estimates every net that it changes from the source of the parasitics in use; with
+# the routed SPEF read, that source is none and it fell back to wire-load models (EST-0027), so the
+# ECO of run linen_tce_10 sized wire buffers for wires that it did not see: sign-off then found
+# 1.055 ns of slew on one of them. Timing and repair here use global-route parasitics throughout
+# (reading the SPEF after them stops the resizer with EST-0104). On that run's ECO database they
+# gave 1.024 ns on that pin against 1.055 ns from the SPEF, and -115.2 ps of setup slack against
+# -181.7 ps.
+global_route -allow_congestion
 set_propagated_clock [all_clocks]
+estimate_parasitics -global_routing
 
 # STARTING POINT
 set before {}
@@ -45,15 +52,16 @@ foreach pin [get_pins -hierarchical */CLK] {
   utl::info FLW 998 "[get_full_name $pin] at [format %.1f $slew] ps gets $name."
   incr sink_buffers
 }
+estimate_parasitics -global_routing
 
-
-# REPAIR ON EXTRACTED PARASITICS
+# REPAIR ON GLOBAL-ROUTE PARASITICS
 # At global route, one hold endpoint at a gathered register and two slew pins in the crossbar were
 # left after the last incremental route (run linen_tce_10). Slew is repaired with scan_mode free,
 # as at placement.
 unset_case_analysis [get_ports scan_mode]
 repair_design -slew_margin 10 -cap_margin 10
 set_case_analysis 0 [get_ports scan_mode]
+estimate_parasitics -global_routing
 repair_timing_helper
 # Timing repair left three slew pins (331 ps at most, against 320) on buffers that drive a
 # dispatch bit to two slices (run linen_tce_10's ECO), so slew is repaired once more.
