@@ -19,7 +19,9 @@ source $::env(TOP_DIR)/grid_rebuild.tcl
 # 1.055 ns of slew on one of them. Timing and repair here use global-route parasitics throughout
 # (reading the SPEF after them stops the resizer with EST-0104). On that run's ECO database they
 # gave 1.024 ns on that pin against 1.055 ns from the SPEF, and -115.2 ps of setup slack against
-# -181.7 ps.
+# -181.7 ps. The fillers go first: removing cells after the estimate leaves it stale, and the
+# resizer then stops with EST-0104.
+remove_fillers
 global_route -allow_congestion
 set_propagated_clock [all_clocks]
 estimate_parasitics -global_routing
@@ -32,13 +34,16 @@ foreach inst [$block getInsts] {
 report_worst_slack -max
 report_worst_slack -min
 report_check_types -max_slew -max_capacitance -violators
-remove_fillers
 
 global_route -start_incremental
 
 # CLOCK SINKS ON LONG LEAF WIRES
 # Run linen_tce_10 left one register 62 um from its leaf buffer, its clock pin at 67 ps of slew at TT
 # against 60. A sink over 50 ps at the slow corner gets its own buffer beside it.
+# With global-route parasitics the resizer legalizes each buffer that it inserts, and the legalizer
+# stops with a floating point exception (in pointOffMacro) unless its grid is built: check_placement
+# builds it.
+check_placement
 set sink_buffers 0
 foreach pin [get_pins -hierarchical */CLK] {
   set slew [get_property $pin slew_max]
@@ -57,16 +62,17 @@ estimate_parasitics -global_routing
 # REPAIR ON GLOBAL-ROUTE PARASITICS
 # At global route, one hold endpoint at a gathered register and two slew pins in the crossbar were
 # left after the last incremental route (run linen_tce_10). Slew is repaired with scan_mode free,
-# as at placement.
+# as at placement. The margin is 25%: on run linen_tce_10's routed database the global-route
+# estimate put 14 pins within 10% of the slew limit where the SPEF with the same margin put 102.
 unset_case_analysis [get_ports scan_mode]
-repair_design -slew_margin 10 -cap_margin 10
+repair_design -slew_margin 25 -cap_margin 15
 set_case_analysis 0 [get_ports scan_mode]
 estimate_parasitics -global_routing
 repair_timing_helper
 # Timing repair left three slew pins (331 ps at most, against 320) on buffers that drive a
 # dispatch bit to two slices (run linen_tce_10's ECO), so slew is repaired once more.
 unset_case_analysis [get_ports scan_mode]
-repair_design -slew_margin 10 -cap_margin 10
+repair_design -slew_margin 25 -cap_margin 15
 set_case_analysis 0 [get_ports scan_mode]
 report_check_types -max_slew -max_capacitance -violators
 report_worst_slack -max
