@@ -90,6 +90,18 @@ foreach inst [$block getInsts] {
     lappend locked $inst
   }
 }
+# New and resized cells keep one site clear on each side. The ECO of run linen_tce_10 placed its
+# repairs flush against the cells around them, and a second attempt stopped in detailed routing
+# (DRT-1231: the scan-enable pin of u_dispatch/stage_data[142] had no access point beside a new
+# cell).
+set padded 0
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "PLACED" && [[$inst getMaster] getType] eq "CORE"} {
+    dpl::set_padding_inst $inst 1 1
+    incr padded
+  }
+}
+utl::info FLW 989 "$padded new or resized cells get one site of padding on each side."
 source $::env(TOP_DIR)/spill.tcl
 detailed_placement
 foreach inst $locked {
