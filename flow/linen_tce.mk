@@ -12,7 +12,7 @@ TOP_CORES ?= 4
 TOP_ORFS = nice $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(TOP_CONFIG) \
 	NUM_CORES=$(TOP_CORES) FLOW_VARIANT=$(TOP_VARIANT) DONT_USE_CELLS='$(ASAP7_DONT_USE)'
 
-.PHONY: top-netlist top-synth top-floorplan top-gpl top-place top-timing top-cts top-grt top-drt top-route top-eco top-vtswap top-regrid top-clean top-check \
+.PHONY: top-netlist top-synth top-floorplan top-gpl top-place top-timing top-cts top-grt top-drt top-route top-eco top-eco-route top-vtswap top-regrid top-clean top-check \
         top-early
 
 top-synth:
@@ -49,8 +49,16 @@ top-route: top-grt
 top-grt: top-cts
 	$(TOP_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/linen_tce/global_route.tcl RUN_LOG_NAME_STEM=5_1_grt
 
+# Detailed routing writes back the guides that it patched to reach each pin's access point, so
+# that the ECO's incremental routing starts from guides that match the wires. With the global
+# route's own guides, the ECO of run linen_tce_10 stopped twice in its first pass on one
+# scan-enable pin (DRT-1231, no access point inside the routing window). The other arguments are
+# the stock step's.
+TOP_DRT_ARGS = -droute_end_iter 64 -verbose 1 -drc_report_iter_step 5 -save_guide_updates
+
 top-drt:
-	$(TOP_ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	$(TOP_ORFS) DETAILED_ROUTE_ARGS='$(TOP_DRT_ARGS)' do-5_2_route
+	$(TOP_ORFS) do-5_3_fillcell do-5_route do-5_route.sdc
 	$(TOP_ORFS) do-finish do-gds
 	$(TOP_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/common/report_route.tcl RUN_LOG_NAME_STEM=6_timing
 	mkdir -p doc/images
@@ -69,6 +77,11 @@ top-eco:
 	cp $(TOP_RESULTS)/1_2_yosys.v $(TOP_ECO_RESULTS)/
 	$(TOP_ORFS) FLOW_VARIANT=$(TOP_ECO_VARIANT) run RUN_SCRIPT=$(CURDIR)/flow/linen_tce/eco.tcl RUN_LOG_NAME_STEM=6_eco \
 	  TOP_ECO_DRC_REPORT=$(TOP_WORK)/reports/asap7/linen_tce/$(TOP_VARIANT)/5_route_drc.rpt
+	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) --no-print-directory top-eco-route
+
+# Detailed routing of the ECO and what follows it, from the ECO's saved global route.
+top-eco-route:
+	$(TOP_ORFS) FLOW_VARIANT=$(TOP_ECO_VARIANT) run RUN_SCRIPT=$(CURDIR)/flow/linen_tce/eco_route.tcl RUN_LOG_NAME_STEM=6_eco_route
 	$(TOP_ORFS) FLOW_VARIANT=$(TOP_ECO_VARIANT) do-6_report
 	$(TOP_ORFS) FLOW_VARIANT=$(TOP_ECO_VARIANT) run RUN_SCRIPT=$(CURDIR)/flow/linen_tce/vt_swap.tcl RUN_LOG_NAME_STEM=6_vt_swap
 	$(TOP_ORFS) FLOW_VARIANT=$(TOP_ECO_VARIANT) do-gds

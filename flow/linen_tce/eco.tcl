@@ -145,14 +145,8 @@ utl::info FLW 995 "Rerouting [dict size $changed] nets."
 
 # ROUTING
 global_route -end_incremental -allow_congestion
-set route_args {}
-append_env_var route_args dbProcessNode -db_process_node 1
-append_env_var route_args VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer 1
-append_env_var route_args VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
-detailed_route {*}$route_args -output_drc $::env(REPORTS_DIR)/6_eco_drc.rpt -verbose 1
-filler_placement $::env(FILL_CELLS)
-global_connect
-check_placement
 
-write_db $::env(RESULTS_DIR)/6_1_fill.odb
-write_sdc -no_timestamp $::env(RESULTS_DIR)/6_1_fill.sdc
+# The repaired and globally routed database is saved here; detailed routing (eco_route.tcl) starts
+# from it.
+write_db $::env(RESULTS_DIR)/6_eco_grt.odb
+write_sdc -no_timestamp $::env(RESULTS_DIR)/6_eco_grt.sdc
