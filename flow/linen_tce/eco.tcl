@@ -90,10 +90,10 @@ foreach inst [$block getInsts] {
     lappend locked $inst
   }
 }
-# New and resized cells keep one site clear on each side. The ECO of run linen_tce_10 placed its
-# repairs flush against the cells around them, and a second attempt stopped in detailed routing
-# (DRT-1231: the scan-enable pin of u_dispatch/stage_data[142] had no access point beside a new
-# cell).
+# New and resized cells keep one site clear on each side, for their pin access. (This did not
+# cure DRT-1231 on u_dispatch/stage_data[142]/SE in the ECO of run linen_tce_10: that cell and its
+# neighbours are unchanged, and the stored guides of its scan-enable net do not reach the pin's
+# access point; see the detailed routing step in linen_tce.mk.)
 set padded 0
 foreach inst [$block getInsts] {
   if {[$inst getPlacementStatus] eq "PLACED" && [[$inst getMaster] getType] eq "CORE"} {
