@@ -50,10 +50,10 @@ top-grt: top-cts
 	$(TOP_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/linen_tce/global_route.tcl RUN_LOG_NAME_STEM=5_1_grt
 
 # Detailed routing writes back the guides that it patched to reach each pin's access point, so
-# that the ECO's incremental routing starts from guides that match the wires. With the global
-# route's own guides, the ECO of run linen_tce_10 stopped twice in its first pass on one
-# scan-enable pin (DRT-1231, no access point inside the routing window). The other arguments are
-# the stock step's.
+# that the ECO's incremental routing starts from guides that match the wires. This is a trial: the
+# ECO of run linen_tce_10, whose guides are the global route's own, stopped twice in its first
+# pass on one scan-enable pin (DRT-1231, no access point inside the routing window), and whether
+# the written-back guides avoid that is not yet known. The other arguments are the stock step's.
 TOP_DRT_ARGS = -droute_end_iter 64 -verbose 1 -drc_report_iter_step 5 -save_guide_updates
 
 top-drt:
