@@ -267,9 +267,15 @@ proc branch_targets {} {
 
 # Routing moves the arrivals away from their placement estimates. In run linen_tce_10, balanced
 # here to within 8 ps, flat timing of the routed block found the slices' registers 39.5 ps later
-# than the spine's on average (570.1 against 530.6 ps at SS). A slice branch is therefore balanced
-# that much early, and its lead below counts from there.
-set ::slice_route_lag [expr {[info exists ::env(TOP_SLICE_ROUTE_LAG)] ? $::env(TOP_SLICE_ROUTE_LAG) : 39.5}]
+# than the spine's on average (570.1 against 530.6 ps at SS). Run linen_tce_11 balanced each slice
+# branch that much early (TOP_SLICE_ROUTE_LAG=39.5), but the top's own timing, which sees a slice
+# through its timing model, then still found the slices early at global route: the worst hold
+# over the block was -124.2 ps before repair (-5.9 ps in run 10), and on a global route with five
+# congestion iterations the hold paths from a slice's done outputs into its port registers missed
+# by up to 54.5 ps at FF (u_slice_3/done_code[2]), which hold buffers would have had to fill. The gap lies
+# between the slice's timing model and its flat parasitics, not in the top's tree, so the lag is
+# off (0) until that gap is found; the variable sets it for a trial.
+set ::slice_route_lag [expr {[info exists ::env(TOP_SLICE_ROUTE_LAG)] ? $::env(TOP_SLICE_ROUTE_LAG) : 0.0}]
 
 # The amount (ps) by which a branch's registers clock later than their target.
 proc branch_lead {branch} {

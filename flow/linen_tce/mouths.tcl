@@ -3,9 +3,11 @@
 # them out of the crowded spine cost the 400 ps output budget 155 ps (run linen_tce 02). Each
 # output register of the east interfaces, with the inverter or buffer between it and its pin, is
 # therefore moved beside its pin before repair; detailed placement then legalizes it locally.
-# The pass-through registers go beside their north and south pins the same way: in run
-# linen_tce_10 the tex_out registers sat up to 460 um from their pins and missed the 320 ps
-# output budget by 49 ps once routed.
+# The tex_out registers go beside their south pins the same way: in run linen_tce_10 they sat up
+# to 460 um from their pins and missed the 320 ps output budget by 49 ps once routed. The first
+# pass-through stage stays where global placement puts it: moved beside the tex_in pins as well
+# (run linen_tce_11), its 520 registers crowded the north edge of the spine: 262 of the 673
+# overflowing gcells of a global route of that run with five congestion iterations lay there.
 set block [ord::get_db_block]
 set die [$block getDieArea]
 set inset [ord::microns_to_dbu 3.0]
@@ -69,7 +71,7 @@ foreach bterm [$block getBTerms] {
 # smem_empty[0] reached its register 600 ps after the pin).
 foreach bterm [$block getBTerms] {
   set name [$bterm getName]
-  if { [$bterm getIoType] ne "INPUT" || ![regexp {^(smem|tile|tex)_} $name] } {
+  if { [$bterm getIoType] ne "INPUT" || ![regexp {^(smem|tile)_} $name] } {
     continue
   }
   set pin_box [[lindex [$bterm getBPins] 0] getBBox]
