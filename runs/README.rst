@@ -198,3 +198,13 @@ standard-cell area in um2.
      - 0 (router); 24 deck markers on M9.W.5
      - 6,311
      - ba730c1
+   * - linen_tce_11_pass_through_and_lag
+     - linen_tce
+     - global route, stopped in repair
+     - -236.5 (global route, before repair)
+     - -8,261
+     - -124.2 (global route, before repair)
+     - 307
+     -
+     - 6,773 (after the tree)
+     - 8a2da1b
