@@ -5,20 +5,33 @@ set_dont_use $::env(DONT_USE_CELLS)
 # DETAILED ROUTING OF THE ECO
 # The nets that the ECO stage (eco.tcl) changed lost their wires there and carry global-route
 # guides; every other net keeps its routing.
-# Guides are kept only for the nets that the ECO changed. The routed database holds the global
-# route's guides for every net, and where a pin lies in one gcell of a guide and its access points
-# in another, the router puts the pin into a window that holds none of its access points and stops
-# (DRT-1231 on u_dispatch/stage_data[142]/SE, twice, in the ECO of run linen_tce_10). A net that
-# keeps its wires is ripped up and routed again only from those wires.
-set dropped 0
-foreach net [[ord::get_db_block] getNets] {
-  if {[$net getWire] eq "NULL" || [$net isSpecial]} continue
-  foreach guide [$net getGuides] {
-    odb::dbGuide_destroy $guide
-    incr dropped
+# Incremental routing stopped three times in its first pass on one unchanged pin in the ECO of run
+# linen_tce_10 (DRT-1231: u_dispatch/stage_data[142]/SE, no access point inside the routing
+# window), with the stored guides and also with the guides of unchanged nets dropped. The likeliest
+# cause, not confirmed: the router computes pin access again for the cell classes of the new and
+# resized cells, and an unchanged cell's old wires can then end away from every access point of
+# its class. With
+# TOP_ECO_FULL_ROUTE=1 every signal wire goes and the block is routed again from a new global
+# route, as in the flow's own routing steps.
+if {[info exists ::env(TOP_ECO_FULL_ROUTE)] && $::env(TOP_ECO_FULL_ROUTE)} {
+  set block [ord::get_db_block]
+  set cleared 0
+  foreach net [$block getNets] {
+    if {[$net isSpecial]} continue
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+      incr cleared
+    }
+    foreach guide [$net getGuides] {
+      odb::dbGuide_destroy $guide
+    }
   }
+  utl::info FLW 988 "Cleared the wires of $cleared nets for a new global and detailed route."
+  pin_access
+  global_route -congestion_report_file $::env(REPORTS_DIR)/6_eco_congestion.rpt -congestion_iterations 30 \
+    -allow_congestion -verbose
 }
-utl::info FLW 988 "Dropped $dropped guides of nets that keep their wires."
 
 set route_args {}
 append_env_var route_args dbProcessNode -db_process_node 1
