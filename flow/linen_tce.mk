@@ -79,9 +79,14 @@ top-eco:
 	  TOP_ECO_DRC_REPORT=$(TOP_WORK)/reports/asap7/linen_tce/$(TOP_VARIANT)/5_route_drc.rpt
 	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) --no-print-directory top-eco-route
 
-# Detailed routing of the ECO and what follows it, from the ECO's saved global route.
+# Detailed routing of the ECO and what follows it, from the ECO's saved global route. By default
+# the repaired block is routed again in full (eco_route.tcl says why); TOP_ECO_FULL_ROUTE=0 routes
+# only the changed nets.
+TOP_ECO_FULL_ROUTE ?= 1
+
 top-eco-route:
-	$(TOP_ORFS) FLOW_VARIANT=$(TOP_ECO_VARIANT) run RUN_SCRIPT=$(CURDIR)/flow/linen_tce/eco_route.tcl RUN_LOG_NAME_STEM=6_eco_route
+	$(TOP_ORFS) FLOW_VARIANT=$(TOP_ECO_VARIANT) TOP_ECO_FULL_ROUTE=$(TOP_ECO_FULL_ROUTE) \
+	  run RUN_SCRIPT=$(CURDIR)/flow/linen_tce/eco_route.tcl RUN_LOG_NAME_STEM=6_eco_route
 	$(TOP_ORFS) FLOW_VARIANT=$(TOP_ECO_VARIANT) do-6_report
 	$(TOP_ORFS) FLOW_VARIANT=$(TOP_ECO_VARIANT) run RUN_SCRIPT=$(CURDIR)/flow/linen_tce/vt_swap.tcl RUN_LOG_NAME_STEM=6_vt_swap
 	$(TOP_ORFS) FLOW_VARIANT=$(TOP_ECO_VARIANT) do-gds
