@@ -97,14 +97,34 @@ Open:
   The ECO stage made setup and the electrical figures worse than the routed run (-29.7 ps, 89 slew
   pins): it set no unusable cells, so its repairs used 262 HB4xp67 hold buffers and 59 HB1xp67
   wire buffers, and its resizer worked without the routed parasitics. The hold miss is on the
-  register that the stage gave its own clock buffer. The stage now sets the unusable cells; it has
-  not been run again (`runs/linen_tce_10_eco.rst`).
-- Flat timing (`make flat-timing`, every mode at SS and FF) on the ECO variant's sign-off netlist
-  and parasitics fails: setup -181.7 ps (func, SS), hold -20.9 ps at FF (the done register above),
-  hold into the slices +0.7 ps at FF against the 10 ps margin, and 76.4 ps of skew across a slice
-  boundary against 20 ps, with the slices' registers clocked 38.7 ps after the spine's on
-  average (572.9 against 534.2 ps at SS). Shift and capture meet setup by over 640 ps. The tree
-  step of new runs balances the slice branches 39.5 ps early for this.
+  register that the stage gave its own clock buffer (`runs/linen_tce_10_eco.rst`).
+- The ECO stage now sets the unusable cells, repairs on global-route parasitics with a 25% slew
+  margin, pads its new cells, saves its repaired database and routes the block again in full
+  (`make top-eco`, `TOP_ECO_FULL_ROUTE=1` by default). Its second run on run linen_tce_10
+  (variant `r10_eco2`) repaired 201 cells; incremental routing of the 853 changed nets stopped
+  three times on one unchanged pin (`DRT-1231`, cause not confirmed), and the full reroute
+  passed that point. The variant has not been through sign-off (`runs/linen_tce_10_eco2.rst`).
+  With run 10's M7 every 10.24 um it cannot meet the 2% drop on VDD with the legal M9 straps
+  (2.07%).
+- Run linen_tce_11 (M7 every 5.12 um, legal M9, the slice branches 39.5 ps early, both
+  pass-through stages at their pins) was stopped in global route: 307 overflow, setup -236.5 ps
+  and hold -124.2 ps before repair, against 0, -62.2 and -5.9 ps in run 10. The first
+  pass-through stage crowded the north edge, and the early branches made the top's own timing see
+  the slices early at the boundary (`runs/linen_tce_11_pass_through_and_lag.rst`). Run
+  linen_tce_12 keeps M7 and M9, moves only the `tex_out` registers and balances the branches with
+  no lag: after the tree +8.0 ps setup and +2.9 ps hold, and at global route no overflow and
+  +5.9 ps and +8.6 ps after repair (six slew pins left, the worst 488 ps). Its detailed routing,
+  ECO and sign-off are not done.
+- Flat timing (`make flat-timing`, every mode at SS and FF) on the first ECO variant's sign-off
+  netlist and parasitics fails: setup -181.7 ps (func, SS), hold -20.9 ps at FF (the done register
+  above), hold into the slices +0.7 ps at FF against the 10 ps margin, and 76.4 ps of skew across
+  a slice boundary against 20 ps. The worst pair is a spine register, `u_dispatch/dis_data[972]`,
+  launching into `u_slice_7/u_input_buffer/beat_data[204]`; the spine's own registers spread over
+  59.6 ps at FF (325.9 to 385.5 ps), so balancing each slice's mean to the spine (as the tree step
+  does, within 8.3 ps) does not bound the pairs: the spine registers that meet a slice need their
+  own bound. The slices' registers are clocked 38.7 ps after the spine's on average (572.9 against
+  534.2 ps at SS); balancing the branches that much early was tried in run linen_tce_11 and
+  undone. Shift and capture meet setup by over 640 ps.
 - The slice's SRAM clearance is made by its ECO stage. The base floorplan (`macros.tcl`) still
   stacks the SRAMs flush, and the next full run of the slice should leave the gap there.
 - Sizes. The slice synthesizes to 41,753 cells, 1.9 times the 22,000 of the estimate, with 6,491
