@@ -1,5 +1,6 @@
 source $::env(SCRIPTS_DIR)/load.tcl
-load_design 6_final.odb 6_final.sdc
+# An ECO variant has no 6_final.sdc: its constraints are those that the ECO wrote (6_1_fill.sdc).
+load_design 6_final.odb [expr {[info exists ::env(REPORT_SDC)] ? $::env(REPORT_SDC) : "6_final.sdc"}]
 
 # Each corner reads the extracted parasitics on its own. Read once for both, the fast corner's
 # hold came out a few picoseconds off from sign-off's.
