@@ -208,3 +208,13 @@ standard-cell area in um2.
      -
      - 6,773 (after the tree)
      - 8a2da1b
+   * - linen_tce_12_tex_out_only
+     - linen_tce
+     - global route, repaired; detailed route next
+     - +5.9 (global route, after repair); -141.5 before
+     - 0 (global route, after repair)
+     - +8.6 (global route, after repair)
+     - 0
+     -
+     - 6,510 (after the tree)
+     - 08fe22c

@@ -1,5 +1,5 @@
 Run linen_tce_11: pass-through registers at both edges, slice branches early
-===========================================================================
+============================================================================
 
 Variant ``r11`` (``make top-grt TOP_VARIANT=r11 TOP_CORES=10``), started from synthesis at
 8a2da1b. It differed from run linen_tce_10 in four ways:
