@@ -218,3 +218,13 @@ standard-cell area in um2.
      -
      - 6,510 (after the tree)
      - 08fe22c
+   * - linen_tce_10_eco2
+     - linen_tce
+     - ECO on run 10's routed database: repaired, routed again in full; detailed route at 2 violations after 31 passes, not finished
+     - +5.23 (global-route estimate, after repair)
+     - 0 (same)
+     - +10.0 (same)
+     - 0
+     - 2 (router, pass 31)
+     -
+     - 08fe22c
