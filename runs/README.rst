@@ -227,4 +227,4 @@ standard-cell area in um2.
      - 0
      - 2 (router, pass 31)
      -
-     - 08fe22c
+     - 5b5a1ad
