@@ -220,11 +220,11 @@ standard-cell area in um2.
      - 08fe22c
    * - linen_tce_10_eco2
      - linen_tce
-     - ECO on run 10's routed database: repaired, routed again in full; detailed route at 2 violations after 31 passes, not finished
+     - ECO on run 10's routed database: repaired, routed again in full to 0 violations, GDS; not signed off
      - +5.23 (global-route estimate, after repair)
      - 0 (same)
      - +10.0 (same)
      - 0
-     - 2 (router, pass 31)
+     - 0 (router)
      -
      - 5b5a1ad

@@ -54,15 +54,14 @@ The fourth try cleared every signal wire and routed the block again from a new g
 overflow in 1 minute 32 seconds, and detailed routing passed the point where the incremental runs
 had stopped.
 Its detailed routing went from 12,400 violations after the first pass to 301 after the fourth,
-37 after the eleventh and 2 after the thirty-first (12 threads, peak 37.5 GB resident); it was
-still running, 2 hours 40 minutes in, when this record was written. The final report, the LVT
-swap, the GDS, the routed-timing report and sign-off of this variant are not done.
+37 after the eleventh, 2 after the thirty-first and 0 at the end (12 threads, peak 37.5 GB
+resident, about 3 hours). The final report, the LVT swap and the GDS followed (``make
+top-eco-route``); the routed-timing report and sign-off of this variant are not done.
 
 Next
 ----
 
-- Finish ``r10_eco2`` (``make top-eco-route TOP_VARIANT=r10 TOP_ECO_VARIANT=r10_eco2`` restarts
-  from its saved global route) and run ``signoff run --only slack,electrical,drc,ir`` on it, each
+- Run the routed-timing report on ``r10_eco2`` and ``signoff run --only slack,electrical,drc,ir`` on it, each
   with its own ``--out``, to judge the new stage. Its VDD drop stays over 2% with run 10's M7.
 - Run the stage on run linen_tce_12 once that run is routed.
 - Find the cause of ``DRT-1231`` under incremental routing; until then the ECO routes in full.

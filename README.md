@@ -52,7 +52,7 @@ Closed:
   violation, at an SRAM pin, went when the ECO moved the upper SRAM one M4 pitch up.
 - Both levels pass `signoff run --only lock,design,bench,coverage,mutants` with every throughput
   figure printed, the top at 79e67c4, and coverage is in CI. `make ci` runs this and the flow
-  checks from a clean clone with an empty HOME: green in 14.3 minutes at b76e65e (14 to 23 minutes
+  checks from a clean clone with an empty HOME: green in 14.6 minutes at cab3049 (14.3 at b76e65e ; 14 to 23 minutes
   at earlier commits).
 - The four-state reset simulation (`make reset-x`) finds no unknown control output at either level.
 - The scan shift check passes every chain: the slice's four on its sign-off netlist of run
@@ -103,7 +103,7 @@ Open:
   (`make top-eco`, `TOP_ECO_FULL_ROUTE=1` by default). Its second run on run linen_tce_10
   (variant `r10_eco2`) repaired 201 cells; incremental routing of the 853 changed nets stopped
   three times on one unchanged pin (`DRT-1231`, cause not confirmed), and the full reroute
-  passed that point. The variant has not been through sign-off (`runs/linen_tce_10_eco2.rst`).
+  ended with no violation and a GDS. The variant has not been through sign-off (`runs/linen_tce_10_eco2.rst`).
   With run 10's M7 every 10.24 um it cannot meet the 2% drop on VDD with the legal M9 straps
   (2.07%).
 - Run linen_tce_11 (M7 every 5.12 um, legal M9, the slice branches 39.5 ps early, both
