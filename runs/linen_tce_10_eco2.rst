@@ -58,6 +58,21 @@ Its detailed routing went from 12,400 violations after the first pass to 301 aft
 resident, about 3 hours). The final report, the LVT swap and the GDS followed (``make
 top-eco-route``); the routed-timing report and sign-off of this variant are not done.
 
+The flow's final report of the variant (``6_finish.rpt``, extracted parasitics, before the LVT
+swap) lists 37 slew pins at its slow corner, the worst 352.5 ps against 320 (against 1.055 ns and
+50 pins at sign-off after the first ECO), no load or fanout pin over its limit, and 248 LVT swaps
+followed (``6_vt_swap.log``). Its setup figure (-71.84 ps) is not judged: that report times the
+ports without the clock tree's latency. Excerpt of the slew list::
+
+    wire6450/A                                  320.00  352.50  -32.50 (VIOLATED)
+    wire3769/A                                  320.00  346.46  -26.46 (VIOLATED)
+    place12883/A                                320.00  344.19  -24.19 (VIOLATED)
+    u_dispatch/_05751_/Y                        320.00  343.27  -23.27 (VIOLATED)
+    u_passthrough/north_stage[131]$_DFF_P_/SE   320.00  334.48  -14.48 (VIOLATED)
+
+The scan-enable pins of the pass-through registers are among them: the 25% margin on the
+global-route estimate did not cover them.
+
 Next
 ----
 

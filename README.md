@@ -103,15 +103,16 @@ Open:
   (`make top-eco`, `TOP_ECO_FULL_ROUTE=1` by default). Its second run on run linen_tce_10
   (variant `r10_eco2`) repaired 201 cells; incremental routing of the 853 changed nets stopped
   three times on one unchanged pin (`DRT-1231`, cause not confirmed), and the full reroute
-  ended with no violation and a GDS. The variant has not been through sign-off (`runs/linen_tce_10_eco2.rst`).
+  ended with no violation and a GDS (at 5b5a1ad); the flow's final report still lists 37 slew pins,
+  the worst 352.5 ps against 320. The variant has not been through sign-off (`runs/linen_tce_10_eco2.rst`).
   With run 10's M7 every 10.24 um it cannot meet the 2% drop on VDD with the legal M9 straps
   (2.07%).
-- Run linen_tce_11 (M7 every 5.12 um, legal M9, the slice branches 39.5 ps early, both
+- Run linen_tce_11 (at 8a2da1b; M7 every 5.12 um, legal M9, the slice branches 39.5 ps early, both
   pass-through stages at their pins) was stopped in global route: 307 overflow, setup -236.5 ps
   and hold -124.2 ps before repair, against 0, -62.2 and -5.9 ps in run 10. The first
   pass-through stage crowded the north edge, and the early branches made the top's own timing see
   the slices early at the boundary (`runs/linen_tce_11_pass_through_and_lag.rst`). Run
-  linen_tce_12 keeps M7 and M9, moves only the `tex_out` registers and balances the branches with
+  linen_tce_12 (at 08fe22c) keeps M7 and M9, moves only the `tex_out` registers and balances the branches with
   no lag: after the tree +8.0 ps setup and +2.9 ps hold, and at global route no overflow and
   +5.9 ps and +8.6 ps after repair (six slew pins left, the worst 488 ps). Its detailed routing,
   ECO and sign-off are not done.
