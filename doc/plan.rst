@@ -345,6 +345,14 @@ capture  both at 10 ns        0         1
   of its first buffer. Each slice is balanced against the spine registers on its boundary, and
   each channel against the spine's mean, so that the registers on the two sides of every slice
   boundary are clocked within 20 ps and the mouth registers near the mean.
+- The tree builder's leaves reach the spine registers of one boundary up to 40 ps apart at SS
+  (run linen_tce_14 before leveling). Every buffer that clocks spine boundary registers therefore
+  gets delay stages in front of its input until the mean of its boundary registers lies near the
+  latest such buffer, one target for all slices, and the slices are then balanced again.
+- Arrivals are compared midway between the early and the late arrival at SS, as the port budgets
+  and flat timing measure them. The slice's side is the mean of its boundary registers, those that
+  capture from its data inputs or launch to its outputs, which its views publish beside the mean of
+  all its registers (237.8 ps against 234.7 ps at SS, run tce_slice_07).
 - The tree builder never sees the slices' pins or the channel registers, because it would hang
   the slices on a macro tree of their own, timed without their internal delay, and would reach the
   channel registers through leaves about 80 ps late.

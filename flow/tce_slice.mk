@@ -7,7 +7,7 @@ SLICE_FLOW = nice make -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(SLICE_CONFIG) NU
              FLOW_VARIANT=$(SLICE_VARIANT) DONT_USE_CELLS='$(ASAP7_DONT_USE)'
 
 .PHONY: slice-gpl-check slice-synth slice-floorplan slice-gpl slice-place slice-timing slice-cts slice-route \
-        slice-eco slice-abstract slice-check slice-early slice-signoff
+        slice-eco slice-abstract slice-views slice-check slice-early slice-signoff
 
 slice-synth:
 	$(SLICE_FLOW) synth
@@ -50,6 +50,10 @@ slice-eco: slice-route
 # Each corner's timing view is written in a session of its own: with both corners loaded, the
 # fast view gets the slow clock-to-output and hides hold misses at the top.
 slice-abstract: slice-eco
+	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) --no-print-directory slice-views
+
+# The views alone, from the ECO's final database.
+slice-views:
 	$(SLICE_ECO_FLOW) run CORNERS=slow RUN_SCRIPT=$(CURDIR)/flow/tce_slice/views.tcl RUN_LOG_NAME_STEM=7_views_slow
 	$(SLICE_ECO_FLOW) run CORNERS=fast RUN_SCRIPT=$(CURDIR)/flow/tce_slice/views.tcl RUN_LOG_NAME_STEM=7_views_fast
 	$(SLICE_ECO_FLOW) run CORNERS=typical RUN_SCRIPT=$(CURDIR)/flow/tce_slice/views.tcl RUN_LOG_NAME_STEM=7_views_typical

@@ -2,14 +2,15 @@ set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
 # SLICE INSERTION DELAY
-# The slice's views give the mean clock arrival at its registers, to which its port budgets count.
-set channel [open $::env(SLICE_LATENCY_SLOW)]
+# The slice's views give the mean clock arrival at its boundary registers, those facing its data
+# ports, to which the top balances its side of the boundary.
+set channel [open $::env(SLICE_BOUNDARY_SLOW)]
 set ::slice_insertion [string trim [read $channel]]
 close $channel
 if {![string is double -strict $::slice_insertion]} {
-  utl::error FLW 961 "No slice insertion delay in $::env(SLICE_LATENCY_SLOW)."
+  utl::error FLW 961 "No slice insertion delay in $::env(SLICE_BOUNDARY_SLOW)."
 }
-utl::info FLW 962 [format "Slice insertion delay at SS: %.1f ps." $::slice_insertion]
+utl::info FLW 962 [format "Slice insertion delay at its boundary registers at SS: %.1f ps." $::slice_insertion]
 
 # CLOCK BUFFERS
 # Each new buffer is placed at a site near the given point and legalized with the repair buffers.
@@ -72,8 +73,30 @@ proc output_net {inst} {
   return [[$inst findITerm Y] getNet]
 }
 
+# A pin's clock arrival at SS, midway between its early and late arrival, as the port budgets and
+# flat timing measure it. The late arrival alone counts the 5% derate on the whole tree, which put
+# the slices, whose insertion delay is a midpoint, about 12 ps behind the spine.
+set ::balance_corner [lindex $::env(CORNERS) 0]
 proc pin_arrival {name} {
-  return [get_property [get_pins $name] arrival_max_rise]
+  set pin [get_pins $name]
+  # The properties bring the pin's early and late arrivals up to date after a change to the tree.
+  get_property $pin arrival_max_rise
+  get_property $pin arrival_min_rise
+  set times [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise 1]
+  if {![dict exists $times clk_core $::balance_corner]} {
+    # A full search after a change to the tree.
+    sta::worst_slack_cmd max
+    sta::worst_slack_cmd min
+    set times [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise 1]
+  }
+  if {![dict exists $times clk_core $::balance_corner]} {
+    set tags {}
+    set paths [[lindex [$pin vertices] 0] path_iterator rise max]
+    while {[$paths has_next]} { lappend tags [[$paths next] tag] }
+    $paths finish
+    utl::error FLW 971 "No clk_core arrival at $name at $::balance_corner: {$times}, tags {$tags}."
+  }
+  return [sta::time_sta_ui [dict get $times clk_core $::balance_corner]]
 }
 
 # SPINE BOUNDARY REGISTERS
@@ -322,6 +345,99 @@ foreach branch $branches {
     incr count
   }
   utl::info FLW 965 [format "%s: %d delay stages, leads by %.1f ps." $branch $count [branch_lead $branch]]
+}
+global_connect
+
+# BOUNDARY LEAVES
+# The registers on the two sides of a slice boundary are to lie within 20 ps, but the tree builder's
+# leaves reach the spine registers of one boundary far apart: in flat timing of run linen_tce_10
+# they spread from 325.9 to 385.5 ps at FF, and the worst launch and capture pair differed by
+# 76.4 ps at SS. Each buffer that clocks boundary registers gets delay stages in front of its input
+# until the mean of its boundary registers lies within half a stage of the latest such buffer of
+# every slice that it serves. The targets are taken once, before any stage, so that a stage that
+# overshoots is not chased. The slices are then balanced again to their boundaries' new means.
+proc clock_driver {pin_name} {
+  set iterm [sta::sta_to_db_pin [get_pins $pin_name]]
+  if {$iterm eq "" || $iterm eq "NULL"} { return "" }
+  set net [$iterm getNet]
+  if {$net eq "NULL"} { return "" }
+  foreach other [$net getITerms] {
+    if {[$other isOutputSignal]} { return [$other getInst] }
+  }
+  return ""
+}
+
+proc leaf_times {} {
+  set pins {}
+  foreach slice [array names ::slice_boundary] {
+    foreach pin $::slice_boundary($slice) {
+      set driver [clock_driver $pin]
+      if {$driver eq ""} continue
+      set name [$driver getName]
+      if {$name eq "clock_entry" || [string match spine_delay_* $name] || [$driver findITerm A] eq "NULL"} continue
+      dict lappend pins $name [pin_arrival $pin]
+      dict set ::leaf_slices $name $slice 1
+      set ::leaf_inst($name) $driver
+    }
+  }
+  return [dict map {name times} $pins { expr {[tcl::mathop::+ {*}$times] / [llength $times]} }]
+}
+
+set ::leaf_slices {}
+set times [leaf_times]
+foreach slice [lsort [array names ::slice_boundary]] {
+  set own [dict filter $times script {name time} {dict exists $::leaf_slices $name $slice}]
+  set pins [lsort -real [lmap pin $::slice_boundary($slice) {pin_arrival $pin}]]
+  utl::info FLW 972 [format "%s: %d buffers clock its spine boundary registers at %.1f to %.1f ps, the registers %.1f to %.1f ps." \
+    $slice [dict size $own] [tcl::mathfunc::min {*}[dict values $own]] [tcl::mathfunc::max {*}[dict values $own]] \
+    [lindex $pins 0] [lindex $pins end]]
+}
+# One target for every boundary: a buffer that serves several slices would otherwise be raised to
+# the latest of them and spread the registers of the others (a trial with a target per slice left
+# 18 to 40 ps between the registers of one boundary).
+set target [tcl::mathfunc::max {*}[dict values $times]]
+set leaf_target [dict map {name time} $times {set target}]
+set stage_delay 20.0
+set leveled 0
+for {set round 0} {$round < 6} {incr round} {
+  set added 0
+  dict for {name time} $times {
+    set lag [expr {[dict get $leaf_target $name] - $time}]
+    if {$lag <= $half_stage} continue
+    set count [expr {max(1, int(floor($lag / $stage_delay)))}]
+    for {set index 0} {$index < $count} {incr index} {
+      set input [$::leaf_inst($name) findITerm A]
+      set net [$input getNet]
+      lassign [$::leaf_inst($name) getLocation] x y
+      $input disconnect
+      set stage [clock_buffer level_${leveled} BUFx2_ASAP7_75t_L $x $y $net]
+      $input connect [output_net $stage]
+      incr leveled
+      incr added
+    }
+  }
+  if {!$added} break
+  estimate_parasitics -placement
+  set times [leaf_times]
+}
+set spread {}
+dict for {name time} $times {
+  lappend spread [expr {[dict get $leaf_target $name] - $time}]
+}
+utl::info FLW 973 [format "Boundary leveling: %d stages in %d rounds; buffers end %.1f to %.1f ps before their targets." \
+  $leveled $round [tcl::mathfunc::min {*}$spread] [tcl::mathfunc::max {*}$spread]]
+
+branch_targets
+foreach branch $slices {
+  set count 0
+  while {[branch_lead $branch] < -$half_stage && $count < 16} {
+    clock_stage ${branch}_level_$count BUFx2_ASAP7_75t_L [list [$::branch_leaf($branch) findITerm A]]
+    incr count
+  }
+  set lead [branch_lead $branch]
+  set pins [lsort -real [lmap pin $::slice_boundary($branch) {pin_arrival $pin}]]
+  utl::info FLW 974 [format "%s: %d more delay stages, leads by %.1f ps; its spine boundary registers %.1f to %.1f ps." \
+    $branch $count $lead [lindex $pins 0] [lindex $pins end]]
 }
 global_connect
 
