@@ -210,7 +210,7 @@ standard-cell area in um2.
      - 8a2da1b
    * - linen_tce_12_tex_out_only
      - linen_tce
-     - global route, repaired; detailed route next
+     - global route, repaired; detailed routing lost with its machine (run 13 repeats it)
      - +5.9 (global route, after repair); -141.5 before
      - 0 (global route, after repair)
      - +8.6 (global route, after repair)
@@ -228,3 +228,13 @@ standard-cell area in um2.
      - 0 (router)
      -
      - 5b5a1ad
+   * - linen_tce_13_rebuild (run 12 rebuilt on a new machine)
+     - linen_tce
+     - detailed route, in progress (201 violations after 34 passes)
+     - +5.9 (global route, after repair); -141.5 before
+     - 0 (global route, after repair)
+     - +8.6 (global route, after repair)
+     - 0
+     - 201 (pass 34)
+     - 6,510 (after the tree)
+     - 3a5ff17

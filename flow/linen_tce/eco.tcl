@@ -35,7 +35,7 @@ report_worst_slack -max
 report_worst_slack -min
 report_check_types -max_slew -max_capacitance -violators
 
-global_route -start_incremental
+global_route -start_incremental -allow_congestion
 
 # CLOCK SINKS ON LONG LEAF WIRES
 # Run linen_tce_10 left one register 62 um from its leaf buffer, its clock pin at 67 ps of slew at TT

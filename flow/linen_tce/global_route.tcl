@@ -23,8 +23,10 @@ report_tns -max
 # Slew is repaired with scan_mode free, as at placement, then setup and hold with the flow's
 # margins, then slew once more with a margin, since hold buffers on the scan inputs load the same
 # nets (27 misses of up to 46 ps were left without that pass). The new and moved cells are
-# legalized and their nets routed incrementally, again with -allow_congestion.
-global_route -start_incremental
+# legalized and their nets routed incrementally, again with -allow_congestion. Each global_route
+# call sets the flag anew, so -start_incremental carries it too: without it the resizer's
+# incremental routes stopped on the three tracks of overflow of run linen_tce_14 (GRT-0232).
+global_route -start_incremental -allow_congestion
 unset_case_analysis [get_ports scan_mode]
 repair_design_helper
 set_case_analysis 0 [get_ports scan_mode]

@@ -35,7 +35,7 @@ A dash means not measured yet.
 | top channels | at most 12 um, five a side | | 11.71 to 11.92 um | `make top-place` at 0478619 |
 | routing layers | slice M6, top M7 | M6 | M7 | flow settings, `flow/check_settings.py` |
 | static IR drop | 3% a rail (1% slice, 2% top) | 0.37% (VDD), 0.36% (VSS), sign-off | 1.96% (VDD, 13.7 mV), 1.42% (VSS), sign-off, after the ECO rebuilt the grid above M7 (2.97% and 3.53% as routed) | tce_slice_06, same in tce_slice_07; top: `r10_eco` whole sign-off run, `runs/linen_tce_10_eco.rst` |
-| registers on both sides of a slice boundary | within 20 ps | | missed: 76.4 ps at the worst pair in flat timing (SS, every mode); the tree step put each slice within 8.3 ps of the spine's mean on placement parasitics | `r10_eco`, `make flat-timing` |
+| registers on both sides of a slice boundary | within 20 ps | 472 boundary registers within 20.2 ps at SS (229.8 to 250.0 ps) | missed: 76.4 ps at the worst pair in flat timing (SS, every mode); the tree step now levels the spine side to 16.5 to 22.7 ps a slice (32.6 ps on one) on placement parasitics, not yet in flat timing | `r10_eco`, `make flat-timing`; slice views of tce_slice_07; top: linen_tce_14 clock tree at 525703d |
 | port registers against the mean arrival | sign-off's bar (45 ps) | 16.4 ps | 27.6 ps at SS (2,328 port registers, sign-off's clocks check, which passes; clock slew 44.7 ps at TT against 60) | tce_slice_07; top: `r10_eco` whole sign-off run |
 | port budgets | in 450, smem 400, tile 350, tex 320 ps, reg 2 ns | slice's own: 545 ps in, 500 ps out, met | after the ECO `tex_out` misses by 174.1 ps (6 outputs; 40.4 ps, 18 outputs as routed), the other ports meet; `signoff --early` passes | tce_slice_06, `make ci`; top: `r10_eco` whole sign-off run |
 
@@ -114,8 +114,20 @@ Open:
   the slices early at the boundary (`runs/linen_tce_11_pass_through_and_lag.rst`). Run
   linen_tce_12 (at 08fe22c) keeps M7 and M9, moves only the `tex_out` registers and balances the branches with
   no lag: after the tree +8.0 ps setup and +2.9 ps hold, and at global route no overflow and
-  +5.9 ps and +8.6 ps after repair (six slew pins left, the worst 488 ps). Its detailed routing,
-  ECO and sign-off are not done.
+  +5.9 ps and +8.6 ps after repair (six slew pins left, the worst 488 ps). Its build folder was
+  lost with its machine before detailed routing ended.
+- Run linen_tce_13 rebuilt run 12 on a new machine from committed files (3a5ff17): the slice came
+  out with the same views and passes its whole sign-off again, and the top repeated every recorded
+  figure of run 12 to global route. Its detailed routing was at 201 violations after 34 passes
+  when this was written; its ECO and sign-off are not done (`runs/linen_tce_13_rebuild.rst`).
+- The clock tree step now levels the spine's side of every slice boundary and compares arrivals
+  at their midpoint, as the port budgets do (525703d). In run linen_tce_14 the spine registers of
+  one boundary went from 18.7 to 40.1 ps apart to 16.5 to 22.7 ps (32.6 ps on slice 6) at SS on
+  placement parasitics, with 322 delay stages; setup and hold after the step's repair are -4.8 ps
+  and -5.1 ps (run 13: +8.0 and +2.9 ps). Its global route first stopped on a flag that
+  `-start_incremental` cleared (now passed), and was running again when this was written
+  (`runs/linen_tce_14_boundary_leveling.rst`). Flat timing of a routed run is needed to see the
+  boundary pairs.
 - Flat timing (`make flat-timing`, every mode at SS and FF) on the first ECO variant's sign-off
   netlist and parasitics fails: setup -181.7 ps (func, SS), hold -20.9 ps at FF (the done register
   above), hold into the slices +0.7 ps at FF against the 10 ps margin, and 76.4 ps of skew across
