@@ -238,3 +238,13 @@ standard-cell area in um2.
      - 201 (pass 34)
      - 6,510 (after the tree)
      - 3a5ff17
+   * - linen_tce_14_boundary_leveling
+     - linen_tce
+     - global route, repaired
+     - -41.4 (global route, after repair); -116.6 before
+     - -52.3 (global route, after repair)
+     - +8.1 (global route, after repair)
+     - 3 (first route)
+     -
+     -
+     - 051e71e

@@ -69,3 +69,16 @@ Every ``global_route`` call sets ``-allow_congestion`` anew, and ``global_route
 -start_incremental`` without it cleared the flag for the resizer's incremental routes, which then
 met the three tracks of overflow. ``global_route.tcl`` and the ECO stage now pass
 ``-allow_congestion`` with ``-start_incremental``, and the step was run again.
+
+Run again with the flag, the step finished (about 50 minutes on three threads beside another
+run's detailed routing). Timing repair found 123 setup and 573 hold endpoints and inserted 565 hold
+buffers. After repair, on global-route parasitics:
+
+- setup -41.36 ps, TNS -52.25 ps, three endpoints: ``u_crossbar/smem_valid[3]`` (-41.36 ps),
+  ``g_mouths[3].selected_word[77]`` (-8.92 ps) and ``g_mouths[1].selected_word[80]`` (-1.96 ps);
+- hold +8.06 ps (scan inputs in the scoreboard and the crossbar);
+- two slew pins, the worst ``u_crossbar/_9777_/A2`` at 476.6 ps against 320 ps.
+
+Run 13 ended this step at +5.88 ps and +8.64 ps with six slew pins. The later tree (600.4 against
+561.4 ps mean at SS) leaves the crossbar's ``smem_valid`` output register 41 ps short; the path
+is not yet read in full. Detailed routing of this variant is not started.

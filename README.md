@@ -125,7 +125,9 @@ Open:
   one boundary went from 18.7 to 40.1 ps apart to 16.5 to 22.7 ps (32.6 ps on slice 6) at SS on
   placement parasitics, with 322 delay stages; setup and hold after the step's repair are -4.8 ps
   and -5.1 ps (run 13: +8.0 and +2.9 ps). Its global route first stopped on a flag that
-  `-start_incremental` cleared (now passed), and was running again when this was written
+  `-start_incremental` cleared (now passed); run again, it ended at setup -41.4 ps (TNS -52.3 ps,
+  three crossbar endpoints, the worst `smem_valid[3]`), hold +8.1 ps and two slew pins on
+  global-route parasitics, against +5.9 ps, +8.6 ps and six pins in run 13
   (`runs/linen_tce_14_boundary_leveling.rst`). Flat timing of a routed run is needed to see the
   boundary pairs.
 - Flat timing (`make flat-timing`, every mode at SS and FF) on the first ECO variant's sign-off
