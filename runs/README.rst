@@ -230,12 +230,12 @@ standard-cell area in um2.
      - 5b5a1ad
    * - linen_tce_13_rebuild (run 12 rebuilt on a new machine)
      - linen_tce
-     - detailed route, in progress (201 violations after 34 passes)
+     - detailed route, 27 violations after 50 of 64 passes, not finished in the session
      - +5.9 (global route, after repair); -141.5 before
      - 0 (global route, after repair)
      - +8.6 (global route, after repair)
      - 0
-     - 201 (pass 34)
+     - 27 (pass 50)
      - 6,510 (after the tree)
      - 3a5ff17
    * - linen_tce_14_boundary_leveling

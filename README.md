@@ -118,8 +118,9 @@ Open:
   lost with its machine before detailed routing ended.
 - Run linen_tce_13 rebuilt run 12 on a new machine from committed files (3a5ff17): the slice came
   out with the same views and passes its whole sign-off again, and the top repeated every recorded
-  figure of run 12 to global route. Its detailed routing was at 201 violations after 34 passes
-  when this was written; its ECO and sign-off are not done (`runs/linen_tce_13_rebuild.rst`).
+  figure of run 12 to global route. Its detailed routing reached 27 violations after 50 of 64
+  passes in three hours on twelve threads and did not finish in the session; its ECO and sign-off
+  are not done (`runs/linen_tce_13_rebuild.rst`).
 - The clock tree step now levels the spine's side of every slice boundary and compares arrivals
   at their midpoint, as the port budgets do (525703d). In run linen_tce_14 the spine registers of
   one boundary went from 18.7 to 40.1 ps apart to 16.5 to 22.7 ps (32.6 ps on slice 6) at SS on
