@@ -36,7 +36,7 @@ came out the same, so the flow repeats from committed files at a fixed thread co
 
 Detailed routing on twelve threads: 17,216 violations after the first pass (11 minutes), 4,781,
 4,450, 870, 458, 338 and 306 after the seventh (about 46 minutes in all), 201 after the 34th,
-38 near 1 hour 50 minutes, and 27 after the 50th pass (3 hours in). The passes after the 48th
+38 after about two hours, and 27 after the 50th pass (3 hours in). The passes after the 48th
 (the router's guide-tile passes) took about 8 minutes each, and the run was left going when the
 session ended, with 14 passes to go; its routed database was not written. The next session
 starts detailed routing again from the saved global route (``5_1_grt.odb``) where that survives.
