@@ -12,6 +12,11 @@ SRAMs, sixteen in all.
 |---|---|
 | ![Routed slice](doc/images/tce_slice_routed.png) | ![Routed top](doc/images/linen_tce_routed.png) |
 
+The latest top, placement density at global route (run linen_tce_14 at 051e71e, not yet routed in
+detail; excerpt of its report in `runs/linen_tce_14_global_route.txt`):
+
+![Top at global route](doc/images/linen_tce_placed.png)
+
 The specification is `doc/plan.rst`, the ports and registers are in `doc/interface.rst`, and the
 review of the plan is in `doc/design_review.rst`.
 
@@ -39,7 +44,7 @@ A dash means not measured yet.
 | port registers against the mean arrival | sign-off's bar (45 ps) | 16.4 ps | 27.6 ps at SS (2,328 port registers, sign-off's clocks check, which passes; clock slew 44.7 ps at TT against 60) | tce_slice_07; top: `r10_eco` whole sign-off run |
 | port budgets | in 450, smem 400, tile 350, tex 320 ps, reg 2 ns | slice's own: 545 ps in, 500 ps out, met | after the ECO `tex_out` misses by 174.1 ps (6 outputs; 40.4 ps, 18 outputs as routed), the other ports meet; `signoff --early` passes | tce_slice_06, `make ci`; top: `r10_eco` whole sign-off run |
 
-The slice is signed off: its whole sign-off run ends in SIGNOFF PASS (run tce_slice_07). The top
+The slice is signed off: its whole sign-off run ends in SIGNOFF PASS (run tce_slice_07; rebuilt from committed files at 3a5ff17 in run linen_tce_13's session, with the same figures). The top
 is not. The open items are listed in `signoff/pending` and in the section below.
 
 ## What is closed and what is open
