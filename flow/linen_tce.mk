@@ -54,7 +54,11 @@ top-grt: top-cts
 # ECO of run linen_tce_10, whose guides are the global route's own, stopped twice in its first
 # pass on one scan-enable pin (DRT-1231, no access point inside the routing window), and whether
 # the written-back guides avoid that is not yet known. The other arguments are the stock step's.
-TOP_DRT_ARGS = -droute_end_iter 64 -verbose 1 -drc_report_iter_step 5 -save_guide_updates
+# TOP_DRT_END_ITER bounds the passes: at twelve threads the 64 passes take over four hours (run
+# linen_tce_13 reached 27 violations after the 50th in three), and a session's run may stop sooner
+# and leave the rest of the violations to the sign-off's DRC and routing checks.
+TOP_DRT_END_ITER ?= 64
+TOP_DRT_ARGS = -droute_end_iter $(TOP_DRT_END_ITER) -verbose 1 -drc_report_iter_step 5 -save_guide_updates
 
 top-drt:
 	$(TOP_ORFS) DETAILED_ROUTE_ARGS='$(TOP_DRT_ARGS)' do-5_2_route
