@@ -52,5 +52,42 @@ Detailed routing
 Twelve threads, 40 passes: 17,907 violations after the first pass, 4,881 after the second, 248
 after the 12th, 204 after the 14th and 171 after the 22nd (1 hour 30 minutes in); peak memory
 about 33 GB.
-The passes after the 20th took 4 to 8 minutes each: 206 violations after the 32nd, and 1,554 after
-the 33rd, a pass that rips up whole windows again (2 hours 30 minutes in).
+The passes after the 20th took 4 to 8 minutes each: 206 violations after the 32nd, 1,554 after
+the 33rd (a pass that rips up whole windows again), 210 after the 36th and 183 after the 40th and
+last, 3 hours 7 minutes in (peak 34.2 GB). The routed database keeps those 183 violations:
+
+::
+
+    Viol/Layer          M2     M3     V3     M4     V4     M5
+    CutSpcTbl            0      0      2      0      5      0
+    EOL                  3      2      0      4      0      1
+    Metal Spacing        2     33      0      0      0      2
+    Recheck              2      0      0      0      0      0
+    Short                3     76      0      2      0      4
+    eolKeepOut          12      6      0     18      0      6
+
+1,127,291 um of wire (M3 387,971 um, M5 251,977 um, M7 78,209 um) and 487,098 vias. Run 13's
+router, on the placement without the leveling stages, was at 201 violations after its 34th pass and
+38 after about two hours; the leveled tree's 322 extra stages and 565 hold buffers sit in the
+same spine rows, and this run's passes were slower and ended higher.
+
+Fill, the final report and the GDS followed (``6_final.gds``, about 7 minutes). The flow's own
+final timing (``6_timing``, routed parasitics from ``6_final.spef``):
+
+==================================  ==========================================================
+figure                              run linen_tce_15, routed
+==================================  ==========================================================
+setup, SS                           -56.78 ps, TNS -1,148.8 ps: ``u_crossbar/row_odd[2]``
+                                    (44 loads, then an INVx11 with 17 and a BUFx3 with 21) to
+                                    ``g_mouths[1].selected_word[140]``
+hold, SS / FF                       -4.1 ps / -16.1 ps (``g_mouths[3].gathered_word[80]/SI``
+                                    and ``gathered_word[76]/D``; TNS -69.1 ps at FF)
+setup, FF                           +162.9 ps
+mean clock arrival                  593.0 ps SS, 380.8 ps FF
+slew                                42 pins over 320 ps, the worst ``u_crossbar/_7116_/A`` at
+                                    383.7 ps; no load or fanout violation
+area                                118,395 um2, 73% (slices counted as cells)
+==================================  ==========================================================
+
+The global route's worst path (``smem_valid[3]``) is no longer among the five worst: the
+``row_odd`` select fan-out, the chronic path of the crossbar, is back at the top after routing.
