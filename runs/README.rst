@@ -248,3 +248,13 @@ standard-cell area in um2.
      -
      -
      - 051e71e
+   * - linen_tce_15_routed
+     - linen_tce
+     - routed (40 passes), GDS, whole sign-off (SIGNOFF FAIL, 23 checks pass)
+     - -56.8 (sign-off, SS); -41.4 at global route
+     - -1,142 (sign-off, func SS)
+     - -18.1 (sign-off, FF); -25.2 at SS
+     - 3 (first route)
+     - 183 (router, after 40 passes); 11 in sign-off DRC's sampled windows
+     - 6,736 (spine cells, sign-off)
+     - ba0b867

@@ -40,8 +40,9 @@ clocks; +41.1 ps there):
   x = 118 to 154 um), then through four BUFx10 wire buffers back east to ``smem_valid[3]`` at its
   pin, which clocks at 670.1 ps from its mouth channel's tree. The data path is 707 ps, and the
   capture clock is 133 ps earlier than the launch.
-- The gate belongs next to the ``smem_valid`` register, where ``port_enable`` is the one input
-  that has to travel; the mouth step moves inverters to their mouth registers but not this gate.
+- Placed next to the ``smem_valid`` register, the gate would leave ``port_enable`` as the one
+  input that travels; the mouth step moves inverters to their mouth registers but not this gate.
+  This is a reading of the path, not yet tried.
 
 The slew pin is the end of a wire-buffer chain from ``u_crossbar/memory_empty[3]`` to
 ``_9777_`` (the ``empty_seen[3]`` update), whose last BUFx12 drives 44.8 fF of wire.
@@ -91,3 +92,76 @@ area                                118,395 um2, 73% (slices counted as cells)
 
 The global route's worst path (``smem_valid[3]``) is no longer among the five worst: the
 ``row_odd`` select fan-out, the chronic path of the crossbar, is back at the top after routing.
+
+Whole sign-off
+--------------
+
+``signoff run signoff/linen_tce.toml -D top_variant=r15 -j 15 --record`` (about 35 minutes):
+SIGNOFF FAIL, 23 checks passed; failed routing, lvs and clocks; open (listed in
+``signoff/pending``) drc, slack and electrical. Passed: lock, size, placement, structure, equiv,
+bench, design, crossings, coverage, grid, macros, parasitics, corners, gatesim (24 runs), power
+(255.6 mW), exceptions, constrained, sdc, ir, mutants, rtl, levels and goals.
+
+- slack: setup -56.8 ps at SS in func (74 endpoints, TNS -1.142 ns), the ``row_odd`` select;
+  hold -25.2 ps at SS and -18.1 ps at FF in every mode on ``scan_in[34]`` to
+  ``u_dispatch/dis_data[703]/SI``. Shift and capture meet setup. The ports meet their budgets
+  (worst output ``scan_out[29]`` +45.9 ps at SS; run 10 after its ECO missed on ``tex_out`` by
+  174.1 ps).
+- electrical: 40 slew pins at SS, the worst ``u_crossbar/_7116_/A`` 383.7 ps against 320 ps
+  (run 10 after its ECO: 50 pins, 1.055 ns), 32 at FF and 19 at TT; no load pin over.
+  ``port_buffers``: ``scan_out[32]`` and ``scan_out[33]`` meet logic with no buffer between.
+- clocks: port registers against the mean arrival 59.1 ps at SS against 45.45 ps (151 of 2,328),
+  ``u_crossbar/smem_data[407]`` at 534 ps against 593 ps; clock slew 73.3 ps at TT on four
+  ``u_dispatch`` pins against 60 ps. Run 10 passed this check: the leveling delays the spine's
+  boundary buffers, which raised the spine's mean, and the mouth channels' trees were balanced
+  before it to the earlier mean.
+- ir: 1.27% on VDD (8.88 mV) and 1.16% on VSS, against 2%, with M7 every 5.12 um and the legal
+  2.0 um M9 straps (run 10 after its ECO: 1.96% and 1.42% with 8.0 um straps).
+- drc: M9.W.5 is gone. What is left lies at the east mouths of bank groups 1 and 2, where the
+  router stopped: M4.S.2 (8), M5.S.2 (2), V4.S.1-2-3 (1), in the 335 of 1,674 windows that the
+  deck ran. 670,111 markers lie in the 18 rules that stock blocks break too.
+- routing and lvs: the router's 183 violations, 10 shorts among nets (for example
+  ``smem_addr[37]`` to ``smem_data[451]``).
+
+The figures written to ``runs/signoff.csv`` are this run's (setup -0.056778 ns, hold -0.025201 ns,
+1,127,290 um of wire, 6,735.7 um2 of spine cells).
+
+Own checks on the sign-off netlists
+-----------------------------------
+
+- ``make scan-flush-top``: 41 passed (seven spine chains, 7,984 scan flops, and the slice's four
+  chains in eight copies).
+- ``flow/check_vt.py``: SLVT 0% at each level and in all (43,043 spine cells: 12,403 LVT,
+  30,640 RVT; 383,739 in all).
+- ``flow/check_floorplan_top.py`` on ``6_final.odb``: all checks pass (M7, channels, scan rules).
+- ``make flat-timing FLAT_JOBS=3 FLAT_OUT=build/flat_timing/r15``, every mode:
+
+::
+
+    run                  parasitics  setup WNS     setup TNS   hold WNS      hold TNS  boundary hold  boundary skew  spine insertion  slice insertion     s    GB  result
+    func SS                    spef      -56.8       -1142.0      -25.2         -45.7           15.3          -39.2            593.0            600.2   262   4.5  FAIL
+    func FF                    spef      176.5           0.0      -18.1       -1549.8          -13.8          -51.5            380.8            374.8   246   4.5  FAIL
+    shift SS                   spef      720.8           0.0      -25.2         -45.7           15.3          -39.2            593.0            600.2   259   4.5  FAIL
+    shift FF                   spef      815.5           0.0      -18.1       -1549.8          -13.8          -51.5            380.8            374.8   253   4.5  FAIL
+    capture SS                 spef      720.8           0.0      -25.2         -45.7           15.3          -39.2            593.0            600.2   248   4.5  FAIL
+    capture FF                 spef      815.5           0.0      -18.1       -1549.8          -13.8          -51.5            380.8            374.8   247   4.5  FAIL
+    (ps; insertion is the mean clk_core arrival at the registers, skew the largest launch-capture difference)
+
+The leveled tree halves the boundary skew of run 10 after its ECO (76.4 ps at SS, 61.0 ps at FF)
+and brings the slices to within 7.2 ps of the spine's mean (38.7 ps). The worst pair is a
+slice's done report into its port unit, ``u_slice_3/u_realigner/done_code[2]`` to
+``g_ports[3].u_port/done_held_code[2]``. Hold out of the slices misses at FF (-13.8 ps,
+``u_slice_2/u_realigner/wr_addr[5]`` to ``g_ports[2].u_port/word_addr[5]``): the top's sign-off,
+which reads the slice's fast Liberty view, does not see it.
+
+Next
+----
+
+- The ECO stage on this routed database (``make top-eco TOP_VARIANT=r15``): setup on the
+  ``row_odd`` select, hold on ``scan_in[34]`` and the port units' capture registers, the slew
+  pins, and a full reroute, which also has to clear the 183 violations at the east mouths.
+- Balance the mouth channels' trees to the leveled spine mean (port skew 59.1 ps), and level the
+  port units' registers that face a slice with the other spine boundary registers.
+- Read why the mouth-chain step leaves ``scan_out[32]`` and ``scan_out[33]`` unbuffered.
+- Move the gate in front of each ``smem_valid`` register next to it (the global route's worst
+  path).

@@ -8,7 +8,7 @@ through four 128-bit bank-group ports, reporting each tile in order. It is built
 `linen_tce`, which we call the spine. Each slice stages its output in two `fakeram_256x64`
 SRAMs, sixteen in all.
 
-| slice, routed after its ECO (run tce_slice_06, 5a9e644; run tce_slice_07 moved one SRAM by 48 nm) | top, routed, wires only (run linen_tce_10 after its ECO, `r10_eco` at ba730c1; the slices are drawn as outlines) |
+| slice, routed after its ECO (run tce_slice_06, 5a9e644; run tce_slice_07 moved one SRAM by 48 nm) | top, routed, wires only (run linen_tce_15, `r15` at ba0b867, 40 router passes with 183 violations left; the slices are drawn as outlines) |
 |---|---|
 | ![Routed slice](doc/images/tce_slice_routed.png) | ![Routed top](doc/images/linen_tce_routed.png) |
 
@@ -27,25 +27,25 @@ A dash means not measured yet.
 
 | target | specification | tce_slice | linen_tce | run, commit |
 |---|---|---|---|---|
-| clk_core at SS, setup WNS (5% OCV, 27 ps uncertainty) | 909 ps | +14.6 ps, sign-off, routed, every mode | missed: -181.7 ps after the ECO (whole sign-off run; -174.1 ps on `tex_out` outputs); -29.7 ps as routed (checks in parts); +6.2 ps after the clock tree | slice: tce_slice_07 at 14b2a28; top: linen_tce_10 at 79b3cf3, its ECO `r10_eco` at ba730c1 |
-| hold at FF (8 ps uncertainty) | met | +6.1 ps, sign-off | missed: -20.9 ps after the ECO, on one done register; -12.4 ps as routed on a scan input; +4.2 ps after the clock tree | same |
+| clk_core at SS, setup WNS (5% OCV, 27 ps uncertainty) | 909 ps | +14.6 ps, sign-off, routed, every mode | missed: -56.8 ps routed, whole sign-off run (74 endpoints, the `row_odd` select); -41.4 ps at global route; -4.8 ps after the clock tree | slice: tce_slice_07 at 14b2a28, again at ba0b867; top: linen_tce_15 (`r15`) at ba0b867 |
+| hold at FF (8 ps uncertainty) | met | +6.1 ps, sign-off | missed: -18.1 ps at FF and -25.2 ps at SS, whole sign-off run, on `scan_in[34]` to a dispatch scan input; +8.1 ps at global route | same |
 | zero-run pointer loop | one cycle | met (setup passes at sign-off); +96.8 ps when placed | | tce_slice_06; `make slice-timing` at 889dc63 |
 | throughput, `FIGURE cycles_per_block` | top 2.0, slice 16 | 16.0 | 2.000 | `signoff run --only bench` at 79e67c4, slice in tce_slice_07 |
 | mixed stream (one 64-token zero-run block in 16) | reported | | 3.87 | `signoff run --only bench` at 79e67c4 |
 | eight-plane blocks (three beats) | reported | | 3.00 | same |
 | unaligned tiles | reported | 18 to 32 cycles a block | 3.00 | same |
 | cells | 22,000 a slice, 17,000 top | 41,753 at synthesis, 42,587 routed | 29,741 at synthesis | slice: tce_slice_06; top: sign-off's size check on linen_tce_10 at 79e67c4 |
-| SLVT share | at most 25% | 0% routed | 0% after the ECO (40,781 cells: 12,346 LVT, 28,435 RVT); 0% in all (381,477 cells) | `flow/check_vt.py` on the sign-off netlists of tce_slice_07 and `r10_eco` |
-| utilization | slice starts at 48% | 48.0% at the start, 54% routed | 73% routed, slices counted as cells (117,969 um2 after the ECO) | `make slice-place` at 889dc63, tce_slice_05; top: `r10_eco` final report |
+| SLVT share | at most 25% | 0% routed | 0% (43,043 cells: 12,403 LVT, 30,640 RVT); 0% in all (383,739 cells) | `flow/check_vt.py` on the sign-off netlists of the slice at ba0b867 and `r15` |
+| utilization | slice starts at 48% | 48.0% at the start, 54% routed | 73% routed, slices counted as cells (118,395 um2) | `make slice-place` at 889dc63, tce_slice_05; top: `r15` final report |
 | top channels | at most 12 um, five a side | | 11.71 to 11.92 um | `make top-place` at 0478619 |
 | routing layers | slice M6, top M7 | M6 | M7 | flow settings, `flow/check_settings.py` |
-| static IR drop | 3% a rail (1% slice, 2% top) | 0.37% (VDD), 0.36% (VSS), sign-off | 1.96% (VDD, 13.7 mV), 1.42% (VSS), sign-off, after the ECO rebuilt the grid above M7 (2.97% and 3.53% as routed) | tce_slice_06, same in tce_slice_07; top: `r10_eco` whole sign-off run, `runs/linen_tce_10_eco.rst` |
-| registers on both sides of a slice boundary | within 20 ps | 472 boundary registers within 20.2 ps at SS (229.8 to 250.0 ps) | missed: 76.4 ps at the worst pair in flat timing (SS, every mode); the tree step now levels the spine side to 16.5 to 22.7 ps a slice (32.6 ps on one) on placement parasitics, not yet in flat timing | `r10_eco`, `make flat-timing`; slice views of tce_slice_07; top: linen_tce_14 clock tree at 525703d |
-| port registers against the mean arrival | sign-off's bar (45 ps) | 16.4 ps | 27.6 ps at SS (2,328 port registers, sign-off's clocks check, which passes; clock slew 44.7 ps at TT against 60) | tce_slice_07; top: `r10_eco` whole sign-off run |
-| port budgets | in 450, smem 400, tile 350, tex 320 ps, reg 2 ns | slice's own: 545 ps in, 500 ps out, met | after the ECO `tex_out` misses by 174.1 ps (6 outputs; 40.4 ps, 18 outputs as routed), the other ports meet; `signoff --early` passes | tce_slice_06, `make ci`; top: `r10_eco` whole sign-off run |
+| static IR drop | 3% a rail (1% slice, 2% top) | 0.37% (VDD), 0.36% (VSS), sign-off | 1.27% (VDD, 8.9 mV), 1.16% (VSS), sign-off, M7 every 5.12 um and 2.0 um M9 straps | tce_slice_06, same in tce_slice_07; top: `r15` whole sign-off run, `runs/linen_tce_15_routed.rst` |
+| registers on both sides of a slice boundary | within 20 ps | 472 boundary registers within 20.2 ps at SS (229.8 to 250.0 ps) | missed: 39.2 ps at SS and 51.5 ps at FF at the worst pair in flat timing (every mode; 76.4 ps in run 10 before the leveling); slices 7.2 ps behind the spine's mean at SS | `r15`, `make flat-timing`; slice views at ba0b867 |
+| port registers against the mean arrival | sign-off's bar (45 ps) | 16.4 ps | missed: 59.1 ps at SS (151 of 2,328 port registers over; sign-off's clocks check fails, as does clock slew, 73.3 ps at TT against 60 on four pins); 27.6 ps in run 10 | tce_slice_07; top: `r15` whole sign-off run |
+| port budgets | in 450, smem 400, tile 350, tex 320 ps, reg 2 ns | slice's own: 545 ps in, 500 ps out, met | met: every port meets its budget (worst `scan_out[29]` +45.9 ps at SS); `signoff --early` passes | tce_slice_06, `make ci`; top: `r15` whole sign-off run |
 
-The slice is signed off: its whole sign-off run ends in SIGNOFF PASS (run tce_slice_07; rebuilt from committed files at 3a5ff17 in run linen_tce_13's session, with the same figures). The top
-is not. The open items are listed in `signoff/pending` and in the section below.
+The slice is signed off: its whole sign-off run ends in SIGNOFF PASS (run tce_slice_07; rebuilt from committed files at 3a5ff17 and again at ba0b867, with the same figures). The top
+is not: its latest whole sign-off run (run linen_tce_15) ends in SIGNOFF FAIL with 23 checks passed. The open items are listed in `signoff/pending` and in the section below.
 
 ## What is closed and what is open
 
@@ -78,7 +78,20 @@ Closed:
 
 Open:
 
-- The top is routed but not signed off. Its whole sign-off run, on the ECO variant of run
+- The top is routed and has its GDS, but is not signed off. Run linen_tce_15 (`r15` at ba0b867,
+  the leveled clock tree, M7 every 5.12 um and 2.0 um M9 straps) was detail-routed in 40 passes
+  (`TOP_DRT_END_ITER=40`, about three hours on twelve threads) and left 183 violations at the east
+  mouths of bank groups 1 and 2. Its whole sign-off run
+  (`signoff run signoff/linen_tce.toml -D top_variant=r15 --record`) ends in SIGNOFF FAIL: 23
+  checks pass, among them ir (1.27% and 1.16%), power, gatesim, equiv, grid and macros; routing
+  and lvs fail on the router's leftovers (10 shorts), clocks fails on port skew (59.1 ps against
+  45.45 ps: the mouth channels' trees were not raised with the leveled spine) and clock slew
+  (73.3 ps at TT against 60); slack (setup -56.8 ps on the `row_odd` select, hold -25.2 ps at SS
+  and -18.1 ps at FF on a scan input), electrical (40 slew pins at SS, the worst 383.7 ps, and
+  two unbuffered `scan_out` ports) and drc (11 spacing markers at the same mouths; M9.W.5 is
+  gone) are open in `signoff/pending`. The ECO stage has not run on it
+  (`runs/linen_tce_15_routed.rst`).
+- The previous whole sign-off run of the top, on the ECO variant of run
   linen_tce_10 (`signoff run signoff/linen_tce.toml -D top_variant=r10_eco --record`, at
   ba730c1), ends in SIGNOFF FAIL: 25 checks pass and four fail. Passed: lock, size, design, bench,
   coverage, mutants, equiv, rtl, structure, crossings, placement, grid, macros, power, ir (1.96%
@@ -136,8 +149,13 @@ Open:
   global-route parasitics, against +5.9 ps, +8.6 ps and six pins in run 13
   (`runs/linen_tce_14_boundary_leveling.rst`). Flat timing of a routed run is needed to see the
   boundary pairs.
-- Flat timing (`make flat-timing`, every mode at SS and FF) on the first ECO variant's sign-off
-  netlist and parasitics fails: setup -181.7 ps (func, SS), hold -20.9 ps at FF (the done register
+- Flat timing (`make flat-timing`, every mode at SS and FF) of run linen_tce_15 fails: setup
+  -56.8 ps (func, SS), hold -25.2 ps at SS and -18.1 ps at FF, hold out of the slices -13.8 ps at
+  FF, and 39.2 ps (SS) and 51.5 ps (FF) of skew across a slice boundary against 20 ps, the worst
+  pair a slice's done report into its port unit; the slices are 7.2 ps behind the spine's mean at
+  SS. The port units' registers that face a slice are not yet leveled with the other spine
+  boundary registers. Before the leveling, on the first ECO variant's sign-off netlist and
+  parasitics, it failed: setup -181.7 ps (func, SS), hold -20.9 ps at FF (the done register
   above), hold into the slices +0.7 ps at FF against the 10 ps margin, and 76.4 ps of skew across
   a slice boundary against 20 ps. The worst pair is a spine register, `u_dispatch/dis_data[972]`,
   launching into `u_slice_7/u_input_buffer/beat_data[204]`; the spine's own registers spread over
@@ -191,7 +209,7 @@ its ECO stage (`make top-eco`: the grid above M7 rebuilt, repairs on the routed 
 rerouting, the LVT swap), runs the sign-off command at each level (the top's ECO variant), then
 the scan, flat timing, reset, SLVT and floorplan checks. It takes hours and runs outside CI.
 `make top-grt` and `make top-drt` split the top's routing so that detailed routing can start
-again from the saved global route, and `make top-regrid` rebuilds only the grid above M7 on a
+again from the saved global route (`TOP_DRT_END_ITER` bounds its passes, 64 by default), and `make top-regrid` rebuilds only the grid above M7 on a
 finished database. Scripts that the flow runs must not be edited while it runs: OpenROAD reads a
 step's script as it goes.
 
