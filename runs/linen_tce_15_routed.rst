@@ -154,10 +154,33 @@ slice's done report into its port unit, ``u_slice_3/u_realigner/done_code[2]`` t
 ``u_slice_2/u_realigner/wr_addr[5]`` to ``g_ports[2].u_port/word_addr[5]``): the top's sign-off,
 which reads the slice's fast Liberty view, does not see it.
 
+The ECO stage on this database
+------------------------------
+
+Its first step was run by hand as ``make top-eco`` runs it (``6_eco_source.*`` copied into
+variant ``r15_eco``, then ``flow/linen_tce/eco.tcl`` at d2be531 on eight threads, beside the
+clean-clone CI). It rebuilt the grid above M7 (226,206 shapes up to M7 unchanged), and then
+``global_route -allow_congestion`` printed no congestion report; the parasitic estimate warned
+1,001 times ``EST-0026 Missing route to pin`` (scan inputs of the port units and ``u_ingress``,
+dispatch and scoreboard pins), timing on those estimates read setup +87.75 ps and hold -78.75 ps,
+and the first ``repair_design`` stopped:
+
+::
+
+    [ERROR RSZ-0074] Failed to build tree from global routes for pin 'u_dispatch/_07392_/Y' and
+    net 'u_dispatch/_03412_' at grid (133095, 299535): found route to 1 pins, expected 3
+
+This database is the first to come from detailed routing with ``-save_guide_updates`` (run
+linen_tce_10's ECO started from the global route's own guides). That the written-back guides
+leave the ECO's global route with pins it does not reach is the likely cause, not yet confirmed.
+
 Next
 ----
 
-- The ECO stage on this routed database (``make top-eco TOP_VARIANT=r15``): setup on the
+- Find why the ECO's global route misses pins on this database (the written-back guides first),
+  then run the ECO stage.
+
+- Then the ECO stage (``make top-eco TOP_VARIANT=r15``): setup on the
   ``row_odd`` select, hold on ``scan_in[34]`` and the port units' capture registers, the slew
   pins, and a full reroute, which also has to clear the 183 violations at the east mouths.
 - Balance the mouth channels' trees to the leveled spine mean (port skew 59.1 ps), and level the

@@ -89,8 +89,10 @@ Open:
   (73.3 ps at TT against 60); slack (setup -56.8 ps on the `row_odd` select, hold -25.2 ps at SS
   and -18.1 ps at FF on a scan input), electrical (40 slew pins at SS, the worst 383.7 ps, and
   two unbuffered `scan_out` ports) and drc (11 spacing markers at the same mouths; M9.W.5 is
-  gone) are open in `signoff/pending`. The ECO stage has not run on it
-  (`runs/linen_tce_15_routed.rst`).
+  gone) are open in `signoff/pending`. The ECO stage stopped in its first repair on this database
+  (`RSZ-0074`, after 1,001 `EST-0026` warnings of global routes that miss a pin); detailed routing
+  wrote its guides back (`-save_guide_updates`) for the first time here, which is the likely
+  cause and not yet confirmed (`runs/linen_tce_15_routed.rst`).
 - The previous whole sign-off run of the top, on the ECO variant of run
   linen_tce_10 (`signoff run signoff/linen_tce.toml -D top_variant=r10_eco --record`, at
   ba730c1), ends in SIGNOFF FAIL: 25 checks pass and four fail. Passed: lock, size, design, bench,
