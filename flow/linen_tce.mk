@@ -80,7 +80,8 @@ top-eco:
 	for suffix in odb sdc spef; do cp $(TOP_RESULTS)/6_final.$$suffix $(TOP_ECO_RESULTS)/6_eco_source.$$suffix; done
 	cp $(TOP_RESULTS)/1_2_yosys.v $(TOP_ECO_RESULTS)/
 	$(TOP_ORFS) FLOW_VARIANT=$(TOP_ECO_VARIANT) run RUN_SCRIPT=$(CURDIR)/flow/linen_tce/eco.tcl RUN_LOG_NAME_STEM=6_eco \
-	  TOP_ECO_DRC_REPORT=$(TOP_WORK)/reports/asap7/linen_tce/$(TOP_VARIANT)/5_route_drc.rpt
+	  TOP_ECO_DRC_REPORT=$(TOP_WORK)/reports/asap7/linen_tce/$(TOP_VARIANT)/5_route_drc.rpt \
+	  TOP_ECO_FULL_ROUTE=$(TOP_ECO_FULL_ROUTE)
 	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) --no-print-directory top-eco-route
 
 # Detailed routing of the ECO and what follows it, from the ECO's saved global route. By default

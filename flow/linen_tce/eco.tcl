@@ -21,7 +21,30 @@ source $::env(TOP_DIR)/grid_rebuild.tcl
 # gave 1.024 ns on that pin against 1.055 ns from the SPEF, and -115.2 ps of setup slack against
 # -181.7 ps. The fillers go first: removing cells after the estimate leaves it stale, and the
 # resizer then stops with EST-0104.
+#
+# When the block is then routed again in full (TOP_ECO_FULL_ROUTE, the default), every signal
+# wire and guide is cleared first, so that this global route is made from scratch. On the routed
+# database of run linen_tce_15, whose detailed routing wrote its patched guides back, the global
+# route here kept the stored guides: the estimate warned 1,001 times that a route missed a pin
+# (EST-0026) and the first repair_design stopped with RSZ-0074. With the wires and guides cleared,
+# the same database routed in full with no such warning (setup -33.2 ps, hold -0.62 ps). Clearing
+# only the guides is not enough: the global route then routed no net.
 remove_fillers
+if {![info exists ::env(TOP_ECO_FULL_ROUTE)] || $::env(TOP_ECO_FULL_ROUTE)} {
+  set cleared 0
+  foreach net [$block getNets] {
+    if {[$net isSpecial]} continue
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+      incr cleared
+    }
+    foreach guide [$net getGuides] {
+      odb::dbGuide_destroy $guide
+    }
+  }
+  utl::info FLW 975 "Cleared the wires and guides of $cleared nets for a global route from scratch."
+}
 global_route -allow_congestion
 set_propagated_clock [all_clocks]
 estimate_parasitics -global_routing
