@@ -174,15 +174,32 @@ This database is the first to come from detailed routing with ``-save_guide_upda
 linen_tce_10's ECO started from the global route's own guides). That the written-back guides
 leave the ECO's global route with pins it does not reach is the likely cause, not yet confirmed.
 
+A probe on the same database confirmed the guides as the cause: with every signal net's guides
+cleared (44,961 nets) the global route routed no net at all (the nets keep their wires), and with
+wires and guides cleared it routed the block in full, with no ``EST-0026`` warning, setup
+-33.2 ps and hold -0.62 ps on its parasitics. ``eco.tcl`` (4b964b8) now clears every signal wire
+and guide before its global route when the block is to be routed again in full
+(``TOP_ECO_FULL_ROUTE``, the default, now passed to the step as well).
+
+``make top-eco TOP_VARIANT=r15 TOP_CORES=8`` at 4b964b8 then ran the stage through its repair
+(about 8 minutes): six clock sinks got their own buffers (the worst
+``u_dispatch/dis_data[913]/CLK`` at 79.9 ps), slew repair found 352 violations (77 resized, 142
+buffers in 277 nets), timing repair inserted 212 hold buffers, and the last slew pass found 175
+nets within its 25% margin and added one buffer. After repair, on global-route parasitics: setup
++5.14 ps, hold +10.01 ps. 456 new or resized cells were padded and legalized (at most 60.3 um of
+displacement), 1,010 nets were marked for rerouting, and the repaired database was saved
+(``6_eco_grt.odb``). Its full detailed reroute (about three hours) was started and did not end in
+the session; the ECO variant has no routed database, GDS or sign-off run.
+
 Next
 ----
 
-- Find why the ECO's global route misses pins on this database (the written-back guides first),
-  then run the ECO stage.
+- Route the ECO variant (``make top-eco-route TOP_VARIANT=r15`` from its saved
+  ``6_eco_grt.odb``, or ``make top-eco`` from the routed database) and sign it off.
 
-- Then the ECO stage (``make top-eco TOP_VARIANT=r15``): setup on the
-  ``row_odd`` select, hold on ``scan_in[34]`` and the port units' capture registers, the slew
-  pins, and a full reroute, which also has to clear the 183 violations at the east mouths.
+- Whether the ECO's full reroute clears the 183 violations at the east mouths, and whether its
+  repairs hold on routed parasitics: the routed run missed by -56.8 ps where the global route of
+  the placement had shown -41.4 ps.
 - Balance the mouth channels' trees to the leveled spine mean (port skew 59.1 ps), and level the
   port units' registers that face a slice with the other spine boundary registers.
 - Read why the mouth-chain step leaves ``scan_out[32]`` and ``scan_out[33]`` unbuffered.

@@ -89,10 +89,13 @@ Open:
   (73.3 ps at TT against 60); slack (setup -56.8 ps on the `row_odd` select, hold -25.2 ps at SS
   and -18.1 ps at FF on a scan input), electrical (40 slew pins at SS, the worst 383.7 ps, and
   two unbuffered `scan_out` ports) and drc (11 spacing markers at the same mouths; M9.W.5 is
-  gone) are open in `signoff/pending`. The ECO stage stopped in its first repair on this database
-  (`RSZ-0074`, after 1,001 `EST-0026` warnings of global routes that miss a pin); detailed routing
-  wrote its guides back (`-save_guide_updates`) for the first time here, which is the likely
-  cause and not yet confirmed (`runs/linen_tce_15_routed.rst`).
+  gone) are open in `signoff/pending`. The ECO stage first stopped in its repair on this database
+  (`RSZ-0074`, after 1,001 `EST-0026` warnings of global routes that miss a pin): its global
+  route kept the guides that detailed routing had written back. It now clears every signal wire
+  and guide first when the block is to be routed again in full (4b964b8), and its repair then
+  reached setup +5.1 ps and hold +10.0 ps on global-route parasitics; the full reroute of the ECO
+  variant did not end in the session, so it has no routed database or sign-off run
+  (`runs/linen_tce_15_routed.rst`).
 - The previous whole sign-off run of the top, on the ECO variant of run
   linen_tce_10 (`signoff run signoff/linen_tce.toml -D top_variant=r10_eco --record`, at
   ba730c1), ends in SIGNOFF FAIL: 25 checks pass and four fail. Passed: lock, size, design, bench,
@@ -207,7 +210,7 @@ check's own unit tests. Each of the project's own checks was seen to fail once o
 floorplan and settings checks a copy with a moved SRAM, a 14 um channel and M8 as the top layer.
 
 `make signoff` builds both levels to GDS and their views from a clean checkout, the top through
-its ECO stage (`make top-eco`: the grid above M7 rebuilt, repairs on the routed parasitics,
+its ECO stage (`make top-eco`: the grid above M7 rebuilt, repairs on global-route parasitics,
 rerouting, the LVT swap), runs the sign-off command at each level (the top's ECO variant), then
 the scan, flat timing, reset, SLVT and floorplan checks. It takes hours and runs outside CI.
 `make top-grt` and `make top-drt` split the top's routing so that detailed routing can start
