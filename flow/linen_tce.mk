@@ -53,7 +53,9 @@ top-grt: top-cts
 # that the ECO's incremental routing starts from guides that match the wires. This is a trial: the
 # ECO of run linen_tce_10, whose guides are the global route's own, stopped twice in its first
 # pass on one scan-enable pin (DRT-1231, no access point inside the routing window), and whether
-# the written-back guides avoid that is not yet known. The other arguments are the stock step's.
+# the written-back guides avoid that is not yet known. The ECO stage's global route must not start
+# from these guides (run linen_tce_15: 1,001 pins left unrouted, RSZ-0074), so with its full
+# reroute it clears them first. The other arguments are the stock step's.
 # TOP_DRT_END_ITER bounds the passes: at twelve threads the 64 passes take over four hours (run
 # linen_tce_13 reached 27 violations after the 50th in three), and a session's run may stop sooner
 # and leave the rest of the violations to the sign-off's DRC and routing checks.
