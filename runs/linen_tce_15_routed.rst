@@ -202,6 +202,9 @@ Next
   the placement had shown -41.4 ps.
 - Balance the mouth channels' trees to the leveled spine mean (port skew 59.1 ps), and level the
   port units' registers that face a slice with the other spine boundary registers.
-- Read why the mouth-chain step leaves ``scan_out[32]`` and ``scan_out[33]`` unbuffered.
+- Find the step that takes the port buffers of ``scan_out[32]`` and ``scan_out[33]`` away: in
+  the routed database each port sits on the QN net of its chain's last flop
+  (``u_passthrough/tex_out[103]`` and ``u_dispatch/dis_data[982]``, SDFHx4), which also feeds a
+  ``load_slew`` BUFx2 of the resizer; ``scan_out[34]`` keeps its BUFx24.
 - Move the gate in front of each ``smem_valid`` register next to it (the global route's worst
   path).
