@@ -12,8 +12,9 @@ SRAMs, sixteen in all.
 |---|---|
 | ![Routed slice](doc/images/tce_slice_routed.png) | ![Routed top](doc/images/linen_tce_routed.png) |
 
-The latest top, placement density at global route (run linen_tce_14 at 051e71e, not yet routed in
-detail; excerpt of its report in `runs/linen_tce_14_global_route.txt`):
+The top's placement density at global route (run linen_tce_14 at 051e71e; run linen_tce_15,
+routed above, repeated it figure for figure to that stage; excerpt of the report in
+`runs/linen_tce_14_global_route.txt`):
 
 ![Top at global route](doc/images/linen_tce_placed.png)
 
