@@ -348,14 +348,21 @@ foreach branch $branches {
 }
 global_connect
 
-# BOUNDARY LEAVES
+# LEAF LEVELING
 # The registers on the two sides of a slice boundary are to lie within 20 ps, but the tree builder's
 # leaves reach the spine registers of one boundary far apart: in flat timing of run linen_tce_10
 # they spread from 325.9 to 385.5 ps at FF, and the worst launch and capture pair differed by
-# 76.4 ps at SS. Each buffer that clocks boundary registers gets delay stages in front of its input
-# until the mean of its boundary registers lies within half a stage of the latest such buffer of
-# every slice that it serves. The targets are taken once, before any stage, so that a stage that
-# overshoots is not chased. The slices are then balanced again to their boundaries' new means.
+# 76.4 ps at SS. Each leaf buffer gets delay stages in front of its input until the mean of its
+# registers lies within half a stage of the latest leaf. The targets are taken once, before any
+# stage, so that a stage that overshoots is not chased. The slices are then balanced again to their
+# boundaries' new means.
+# Runs linen_tce_14 to 16 leveled only the leaves that clock boundary registers, which delayed the
+# other registers on those leaves with them and left the rest of the spine where the tree builder
+# put it, about 40 ps earlier. In run 16's routed ECO that skew made the worst setup path
+# (u_crossbar/row_odd[1], on a leveled leaf, to g_mouths[3].selected_word[133]) and the worst hold
+# paths at FF: in_data[189] into u_ingress/skid_data[189], whose leaf sat behind a 47.5 ps level
+# stage (-17.8 ps), and a scan hop from a spine leaf at 346.0 ps to channel 3 at 437.1 ps
+# (-21.1 ps). Every spine leaf is now leveled to one target.
 proc clock_driver {pin_name} {
   set iterm [sta::sta_to_db_pin [get_pins $pin_name]]
   if {$iterm eq "" || $iterm eq "NULL"} { return "" }
@@ -367,17 +374,31 @@ proc clock_driver {pin_name} {
   return ""
 }
 
+proc leaf_driver {pin} {
+  set driver [clock_driver $pin]
+  if {$driver eq ""} { return "" }
+  set name [$driver getName]
+  if {$name eq "clock_entry" || [string match spine_delay_* $name] || [$driver findITerm A] eq "NULL"} {
+    return ""
+  }
+  return $driver
+}
+
 proc leaf_times {} {
   set pins {}
+  foreach pin $::spine_registers {
+    set driver [leaf_driver $pin]
+    if {$driver eq ""} continue
+    set name [$driver getName]
+    dict lappend pins $name [pin_arrival $pin]
+    set ::leaf_inst($name) $driver
+  }
   foreach slice [array names ::slice_boundary] {
     foreach pin $::slice_boundary($slice) {
-      set driver [clock_driver $pin]
-      if {$driver eq ""} continue
-      set name [$driver getName]
-      if {$name eq "clock_entry" || [string match spine_delay_* $name] || [$driver findITerm A] eq "NULL"} continue
-      dict lappend pins $name [pin_arrival $pin]
-      dict set ::leaf_slices $name $slice 1
-      set ::leaf_inst($name) $driver
+      set driver [leaf_driver $pin]
+      if {$driver ne ""} {
+        dict set ::leaf_slices [$driver getName] $slice 1
+      }
     }
   }
   return [dict map {name times} $pins { expr {[tcl::mathop::+ {*}$times] / [llength $times]} }]
@@ -392,17 +413,22 @@ foreach slice [lsort [array names ::slice_boundary]] {
     $slice [dict size $own] [tcl::mathfunc::min {*}[dict values $own]] [tcl::mathfunc::max {*}[dict values $own]] \
     [lindex $pins 0] [lindex $pins end]]
 }
-# One target for every boundary: a buffer that serves several slices would otherwise be raised to
-# the latest of them and spread the registers of the others (a trial with a target per slice left
-# 18 to 40 ps between the registers of one boundary).
-set target [tcl::mathfunc::max {*}[dict values $times]]
-set leaf_target [dict map {name time} $times {set target}]
+# One target for every leaf, the latest leaf that clocks boundary registers: a buffer that serves
+# several slices would otherwise be raised to the latest of them and spread the registers of the
+# others (a trial with a target per slice left 18 to 40 ps between the registers of one boundary).
+# A leaf later than the target keeps its time, and is counted below.
+set boundary_times [dict values [dict filter $times script {name time} {dict exists $::leaf_slices $name}]]
+set target [tcl::mathfunc::max {*}$boundary_times]
+set sorted [lsort -real [dict values $times]]
+utl::info FLW 951 [format "%d spine leaves (%d of them clock boundary registers) at %.1f to %.1f ps, median %.1f ps; target %.1f ps." \
+  [dict size $times] [llength $boundary_times] [lindex $sorted 0] [lindex $sorted end] \
+  [lindex $sorted [expr {[llength $sorted] / 2}]] $target]
 set stage_delay 20.0
 set leveled 0
 for {set round 0} {$round < 6} {incr round} {
   set added 0
   dict for {name time} $times {
-    set lag [expr {[dict get $leaf_target $name] - $time}]
+    set lag [expr {$target - $time}]
     if {$lag <= $half_stage} continue
     set count [expr {max(1, int(floor($lag / $stage_delay)))}]
     for {set index 0} {$index < $count} {incr index} {
@@ -421,11 +447,15 @@ for {set round 0} {$round < 6} {incr round} {
   set times [leaf_times]
 }
 set spread {}
+set late 0
 dict for {name time} $times {
-  lappend spread [expr {[dict get $leaf_target $name] - $time}]
+  set lag [expr {$target - $time}]
+  lappend spread $lag
+  if {$lag < -$half_stage} { incr late }
 }
-utl::info FLW 973 [format "Boundary leveling: %d stages in %d rounds; buffers end %.1f to %.1f ps before their targets." \
-  $leveled $round [tcl::mathfunc::min {*}$spread] [tcl::mathfunc::max {*}$spread]]
+utl::info FLW 973 [format "Leaf leveling: %d stages in %d rounds; leaves end %.1f to %.1f ps before the target, %d of %d more than %.0f ps after it." \
+  $leveled $round [tcl::mathfunc::min {*}$spread] [tcl::mathfunc::max {*}$spread] \
+  $late [llength $spread] $half_stage]
 
 # The leveling raises the spine's mean, so the channels are balanced again too. Run linen_tce_15
 # balanced only the slices here, and its channels' bank-group port registers then clocked up to

@@ -196,8 +196,15 @@ utl::info FLW 979 [format "%d registers capture from %d slice outputs; their hol
 # left after the last incremental route (run linen_tce_10). Slew is repaired with scan_mode free,
 # as at placement. The margin is 25%: on run linen_tce_10's routed database the global-route
 # estimate put 14 pins within 10% of the slew limit where the SPEF with the same margin put 102.
+# Run linen_tce_16's ECO still left 104 slew pins at sign-off (SS), 94 of them on one net: a
+# BUFx24 that this repair put in front of 142 scan-enable pins of g_mouths[2].gathered_word,
+# whose output slew of 48 ps grew to 444 ps along the routed wire. No net with up to 79 such pins
+# went over. The repair therefore also bounds fanout at 64 (the bound is taken out of the
+# constraints that it writes), and the slew margin is 35%: the other ten pins were 0.2 to
+# 104 ps over on inputs of wire and port buffers.
+set_max_fanout 64 [current_design]
 unset_case_analysis [get_ports scan_mode]
-repair_design -slew_margin 25 -cap_margin 15
+repair_design -slew_margin 35 -cap_margin 15
 set_case_analysis 0 [get_ports scan_mode]
 estimate_parasitics -global_routing
 # Setup is repaired with TOP_ECO_SETUP_MARGIN (15 ps) instead of the flow's 5 ps: detailed routing
@@ -207,11 +214,20 @@ if {[info exists ::env(TOP_ECO_SETUP_MARGIN)]} {
 } else {
   set ::env(SETUP_SLACK_MARGIN) 15
 }
+# Hold is repaired with TOP_ECO_HOLD_MARGIN (15 ps) instead of the flow's 10 ps: run linen_tce_16's
+# ECO met hold by +10.0 ps on its global route, and its routed database missed by up to 17.8 ps at
+# FF on input ports into ingress registers (in_data[189] into u_ingress/skid_data[189]) and by
+# 8.3 ps on scan_in[34]; a hold miss cannot be mended after routing without a new route.
+if {[info exists ::env(TOP_ECO_HOLD_MARGIN)]} {
+  set ::env(HOLD_SLACK_MARGIN) $::env(TOP_ECO_HOLD_MARGIN)
+} else {
+  set ::env(HOLD_SLACK_MARGIN) 15
+}
 repair_timing_helper
 # Timing repair left three slew pins (331 ps at most, against 320) on buffers that drive a
 # dispatch bit to two slices (run linen_tce_10's ECO), so slew is repaired once more.
 unset_case_analysis [get_ports scan_mode]
-repair_design -slew_margin 25 -cap_margin 15
+repair_design -slew_margin 35 -cap_margin 15
 set_case_analysis 0 [get_ports scan_mode]
 report_check_types -max_slew -max_capacitance -violators
 report_worst_slack -max
@@ -295,3 +311,12 @@ global_route -end_incremental -allow_congestion
 # from it.
 write_db $::env(RESULTS_DIR)/6_eco_grt.odb
 write_sdc -no_timestamp $::env(RESULTS_DIR)/6_eco_grt.sdc
+# The repair's fanout bound is not one of the block's constraints.
+set sdc_channel [open $::env(RESULTS_DIR)/6_eco_grt.sdc]
+set sdc_text [read $sdc_channel]
+close $sdc_channel
+set bounds [regsub -all -line {^set_max_fanout .*\n} $sdc_text {} sdc_text]
+set sdc_channel [open $::env(RESULTS_DIR)/6_eco_grt.sdc w]
+puts -nonewline $sdc_channel $sdc_text
+close $sdc_channel
+utl::info FLW 952 "Took $bounds fanout bound out of the written constraints."
