@@ -268,3 +268,23 @@ standard-cell area in um2.
      - 1 (router, after 40 passes: an M3 short of a clock leaf to a VDD via stack)
      - 118,447 (73%, slices counted as cells)
      - 36e1882 (flow), ba0b867 (run 15)
+   * - linen_tce_16
+     - linen_tce
+     - global route, repaired (channels balanced after the leveling)
+     - -12.7 (global route, after repair)
+     -
+     - -0.0 (global route, after repair)
+     - 0
+     -
+     -
+     - 8de4060
+   * - linen_tce_16 (ECO, r16_eco)
+     - linen_tce
+     - ECO from run 16's global route, routed in full (25 passes), LVT swap, GDS, whole sign-off (SIGNOFF FAIL, 23 checks pass; drc and lvs fail only on their stale pending rows)
+     - +5.1 (sign-off, func SS)
+     - 0 (sign-off)
+     - -21.1 (sign-off, FF, 20 endpoints); -10.9 at TT; +7.6 at SS
+     - 0
+     - 7 (router, after 25 passes); 0 in sign-off DRC's 335 sampled windows
+     - 118,468 (73%, slices counted as cells)
+     - 26718ca (flow), 8de4060 (run 16)

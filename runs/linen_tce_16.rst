@@ -72,3 +72,41 @@ setup +5.1 ps at SS (TNS 0), hold +2.2 ps at SS and -21.1 ps at FF (TNS -193.8 p
 [33] and [37]. The variant has had no sign-off run, no flat timing and no route fix of its 7
 violations.
 Excerpt of the routed report: runs/linen_tce_16_routed.txt.
+
+Sign-off of the ECO
+-------------------
+
+``signoff run signoff/linen_tce.toml -D top_variant=r16_eco -j 15 --record`` (signoff 1.6d): SIGNOFF
+FAIL, 23 checks pass. drc and lvs pass on the design (0 DRC markers in the 335 of 1,674 windows
+that the deck ran; LVS traced clean) and fail only because their pending rows from run 15 no
+longer match anything; those rows are gone. Open:
+
+- slack: setup +5.1 ps at SS in func (``u_crossbar/row_odd[1]`` to
+  ``g_mouths[3].selected_word[133]``), met in every mode and corner; hold +7.6 ps at SS, -10.9 ps
+  at TT (2 endpoints) and -21.1 ps at FF (20 of 18,503 endpoints, -0.103 ns in all), the worst on
+  the scan hop ``g_mouths[0].selected_word[5]`` to ``selected_word[85]`` SI. The flow's routed
+  timing of the same database (a probe with both corners' SPEF read one at a time) lists 29 hold
+  misses at FF: that hop, 26 ``in_data`` ports into ``u_ingress`` (-17.8 ps on ``in_data[189]``
+  into ``skid_data[189]``), ``scan_in[34]`` (-8.3 ps) and ``smem_credit[0]`` (-2.6 ps). In the
+  hop the launch register sits on a spine leaf at 346.0 ps and the capture register on channel
+  3's leaf at 437.1 ps; ``skid_data[189]``'s leaf sits behind a level stage of 47.5 ps at FF. Both
+  come from the boundary leveling, which delays whole leaves and leaves the rest of the spine
+  about 40 ps earlier.
+- electrical: 104 slew pins at SS, 94 of them the scan-enable pins of
+  ``g_mouths[2].gathered_word`` on one net: a BUFx24 (``load_slew21227``, made by the ECO's
+  repair) drives 142 pins, 162.7 fF; its output slew is 48.3 ps and the slew at the far pins
+  444.3 ps at SS, 147 ps of wire delay. The other ten pins are 0.2 to 104 ps over, on inputs of
+  wire and port buffers and two crossbar gates; one capacitance pin (23.18 fF against 23.04).
+- clocks: port_skew 47.9 ps at SS against 45.45 ps (``u_ingress/beat_data[76]`` at 536 ps against
+  the mean 583.8 ps); clock slew 40.9 ps passes.
+- routing: the router's 7 violations (M3, VSS against two signal nets, one of them the scan-enable
+  net ``net21238``).
+
+Other figures: power 255.8 mW (204.7 mW in the slices' macros as counted by the command), IR drop
+1.62% against 2%, cells 43,317 in the spine, 0% SLVT (``flow/check_vt.py``). The floorplan and
+scan rule check (``flow/check_floorplan_top.py``) on ``6_final.odb`` passes: 39 chains, every
+spine scan flop on a chain (7,984), no synchronizer stage on a chain.
+
+What run 17 changes, from these reports: every spine leaf is leveled to one target (not only the
+boundary leaves), the ECO repairs hold with 15 ps of margin, and its design repair bounds fanout
+at 64 with a 35% slew margin.
