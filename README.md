@@ -28,25 +28,25 @@ A dash means not measured yet.
 
 | target | specification | tce_slice | linen_tce | run, commit |
 |---|---|---|---|---|
-| clk_core at SS, setup WNS (5% OCV, 27 ps uncertainty) | 909 ps | +14.6 ps, sign-off, routed, every mode | missed: -56.8 ps routed, whole sign-off run (74 endpoints, the `row_odd` select); -41.4 ps at global route; -4.8 ps after the clock tree. Run 15's ECO, routed again (flow timing, no sign-off): -56.4 ps, -7.2 ps after the LVT swap trial. Run 16: -12.7 ps at global route, +15.1 ps after its ECO's repair on global-route parasitics | slice: tce_slice_07 at 14b2a28, again at ba0b867; top: linen_tce_15 (`r15`) at ba0b867, its ECO `r15_eco` with the flow at 36e1882, run linen_tce_16 at 8de4060 |
-| hold at FF (8 ps uncertainty) | met | +6.1 ps, sign-off | missed: -18.1 ps at FF and -25.2 ps at SS, whole sign-off run, on `scan_in[34]` to a dispatch scan input; +8.1 ps at global route. Run 15's ECO, routed again: -13.6 ps at FF (flow timing) | same |
+| clk_core at SS, setup WNS (5% OCV, 27 ps uncertainty) | 909 ps | +14.6 ps, sign-off, routed, every mode | met by the top alone: +5.1 ps, whole sign-off run of run 16's ECO, every mode (the `row_odd` select); flat timing of the same database misses by 12.2 ps (func, `scan_in[29]` into slice 7's chain) | slice: tce_slice_07 at 14b2a28, again at ba0b867; top: `r16_eco` (flow at 26718ca, run linen_tce_16 at 8de4060), `signoff run` and `make flat-timing` at a5d34b5 |
+| hold at FF (8 ps uncertainty) | met | +6.1 ps, sign-off | missed: -21.1 ps at FF (20 endpoints) and -10.9 ps at TT, +7.6 ps at SS, whole sign-off run, the worst a mouth register's scan hop between two leaves 91 ps apart; flat timing -21.1 ps, out of the slices -14.8 ps | same |
 | zero-run pointer loop | one cycle | met (setup passes at sign-off); +96.8 ps when placed | | tce_slice_06; `make slice-timing` at 889dc63 |
 | throughput, `FIGURE cycles_per_block` | top 2.0, slice 16 | 16.0 | 2.000 | `signoff run --only bench` at 79e67c4, slice in tce_slice_07 |
 | mixed stream (one 64-token zero-run block in 16) | reported | | 3.87 | `signoff run --only bench` at 79e67c4 |
 | eight-plane blocks (three beats) | reported | | 3.00 | same |
 | unaligned tiles | reported | 18 to 32 cycles a block | 3.00 | same |
 | cells | 22,000 a slice, 17,000 top | 41,753 at synthesis, 42,587 routed | 29,741 at synthesis | slice: tce_slice_06; top: sign-off's size check on linen_tce_10 at 79e67c4 |
-| SLVT share | at most 25% | 0% routed | 0% (43,043 cells: 12,403 LVT, 30,640 RVT); 0% in all (383,739 cells) | `flow/check_vt.py` on the sign-off netlists of the slice at ba0b867 and `r15` |
-| utilization | slice starts at 48% | 48.0% at the start, 54% routed | 73% routed, slices counted as cells (118,395 um2) | `make slice-place` at 889dc63, tce_slice_05; top: `r15` final report |
+| SLVT share | at most 25% | 0% routed | 0% (43,317 cells: 12,818 LVT, 30,499 RVT); 0% in all (384,013 cells) | `flow/check_vt.py` on the sign-off netlists of the slice at ba0b867 and `r16_eco` |
+| utilization | slice starts at 48% | 48.0% at the start, 54% routed | 73% routed, slices counted as cells (118,468 um2) | `make slice-place` at 889dc63, tce_slice_05; top: `r16_eco` final report |
 | top channels | at most 12 um, five a side | | 11.71 to 11.92 um | `make top-place` at 0478619 |
 | routing layers | slice M6, top M7 | M6 | M7 | flow settings, `flow/check_settings.py` |
-| static IR drop | 3% a rail (1% slice, 2% top) | 0.37% (VDD), 0.36% (VSS), sign-off | 1.27% (VDD, 8.9 mV), 1.16% (VSS), sign-off, M7 every 5.12 um and 2.0 um M9 straps | tce_slice_06, same in tce_slice_07; top: `r15` whole sign-off run, `runs/linen_tce_15_routed.rst` |
-| registers on both sides of a slice boundary | within 20 ps | 472 boundary registers within 20.2 ps at SS (229.8 to 250.0 ps) | missed: 39.2 ps at SS and 51.5 ps at FF at the worst pair in flat timing (every mode; 76.4 ps in run 10 before the leveling); slices 7.2 ps behind the spine's mean at SS | `r15`, `make flat-timing`; slice views at ba0b867 |
-| port registers against the mean arrival | sign-off's bar (45 ps) | 16.4 ps | missed: 59.1 ps at SS (151 of 2,328 port registers over; sign-off's clocks check fails, as does clock slew, 73.3 ps at TT against 60 on four pins); 27.6 ps in run 10; run 16's tree puts the channel registers at 586.0 to 615.0 ps against a mean of 604.6 ps (placement parasitics, not yet routed) | tce_slice_07; top: `r15` whole sign-off run |
-| port budgets | in 450, smem 400, tile 350, tex 320 ps, reg 2 ns | slice's own: 545 ps in, 500 ps out, met | met: every port meets its budget (worst `scan_out[29]` +45.9 ps at SS); `signoff --early` passes | tce_slice_06, `make ci`; top: `r15` whole sign-off run |
+| static IR drop | 3% a rail (1% slice, 2% top) | 0.37% (VDD), 0.36% (VSS), sign-off | 1.62% (11.4 mV), sign-off, M7 every 5.12 um and 2.0 um M9 straps | tce_slice_06, same in tce_slice_07; top: `r16_eco` whole sign-off run |
+| registers on both sides of a slice boundary | within 20 ps | 472 boundary registers within 20.2 ps at SS (229.8 to 250.0 ps) | missed: 73.2 ps at SS and 54.6 ps at FF at the worst pair in flat timing (slice 0's realigner into `g_ports[0]`), every mode; slices 10.8 ps behind the spine's mean at SS (594.6 against 583.8 ps) | `r16_eco`, `make flat-timing`; slice views at ba0b867 |
+| port registers against the mean arrival | sign-off's bar (45 ps) | 16.4 ps | missed: 47.9 ps at SS (31 of 2,327 port registers over, `u_ingress/beat_data[76]` on a leaf that the boundary leveling did not reach); clock slew passes (40.9 ps) | tce_slice_07; top: `r16_eco` whole sign-off run |
+| port budgets | in 450, smem 400, tile 350, tex 320 ps, reg 2 ns | slice's own: 545 ps in, 500 ps out, met | met: every port meets its budget in sign-off's output checks (worst `scan_out[30]` +18.4 ps at SS); `signoff --early` passes | tce_slice_06, `make ci`; top: `r16_eco` whole sign-off run |
 
 The slice is signed off: its whole sign-off run ends in SIGNOFF PASS (run tce_slice_07; rebuilt from committed files at 3a5ff17 and again at ba0b867, with the same figures). The top
-is not: its latest whole sign-off run (run linen_tce_15) ends in SIGNOFF FAIL with 23 checks passed. The open items are listed in `signoff/pending` and in the section below.
+is not: its latest whole sign-off run (run linen_tce_16's ECO, `r16_eco`) ends in SIGNOFF FAIL with 23 checks passed; DRC and LVS are clean and failed only on their stale pending rows, which are gone. The open items are listed in `signoff/pending` and in the section below.
 
 ## What is closed and what is open
 
@@ -108,10 +108,19 @@ Open:
   no sign-off run (`runs/linen_tce_15_eco_grid.rst`).
 - Run linen_tce_16 (`r16` at 8de4060, its ECO `r16_eco` from the saved global route with the flow
   at 26718ca) has the channel trees balanced after the leveling and buffers on every output port
-  that shared its net. Routed in 25 passes it keeps 7 violations; the flow's routed timing after
-  the LVT swap is setup +5.1 ps at SS and hold -21.1 ps at FF (TNS -193.8 ps). It has had no
-  sign-off run and no flat timing; its first routing at 14 threads was killed out of memory
-  (`runs/linen_tce_16.rst`).
+  that shared its net. Routed in 25 passes it keeps 7 violations (M3, VSS against two signal nets).
+  Its whole sign-off run ends in SIGNOFF FAIL with 23 checks passed: setup +5.1 ps in every mode,
+  DRC (0 markers in the 335 sampled windows) and LVS clean, IR drop 1.62%, power 255.8 mW. Open:
+  hold -21.1 ps at FF on 20 endpoints; 104 slew pins, 94 of them on one scan-enable net of 142
+  pins that the ECO's repair made (444 ps at the far pins from a 48 ps driver); port skew 47.9 ps
+  against 45.45 ps; the router's 7 violations. Flat timing of the same database fails in every
+  mode: setup -12.2 ps (func, SS, `scan_in[29]` into slice 7's chain), hold -21.1 ps at FF, out of
+  the slices -14.8 ps, and 73.2 ps of skew across a slice boundary at SS. The hold misses and the
+  port skew trace to the boundary leveling, which delayed whole leaves and left the others about
+  40 ps earlier (`runs/linen_tce_16.rst`).
+- Run linen_tce_17 (at d02653f) levels every spine leaf to one target (328 leaves at 551.2 to
+  611.3 ps before, all but 18 within 8 ps of the target after, 580 stages; placement
+  parasitics), and its ECO repairs hold with 15 ps of margin, slew with 35% and fanout to 64.
 - The previous whole sign-off run of the top, on the ECO variant of run
   linen_tce_10 (`signoff run signoff/linen_tce.toml -D top_variant=r10_eco --record`, at
   ba730c1), ends in SIGNOFF FAIL: 25 checks pass and four fail. Passed: lock, size, design, bench,
