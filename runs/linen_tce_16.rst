@@ -110,3 +110,26 @@ spine scan flop on a chain (7,984), no synchronizer stage on a chain.
 What run 17 changes, from these reports: every spine leaf is leveled to one target (not only the
 boundary leaves), the ECO repairs hold with 15 ps of margin, and its design repair bounds fanout
 at 64 with a 35% slew margin.
+
+``make scan-flush-top`` on the sign-off netlist of ``r16_eco`` with the slice's sign-off netlist:
+41 passed, 0 failed (all 39 top chains, the slice's four chains checked once for its eight
+copies).
+
+``make flat-timing FLAT_JOBS=3 FLAT_OUT=build/flat_timing/r16_eco``: 0 passed, 6 failed.
+
+=========== ========= ========= ======== ========= ============= ============= ========= =========
+mode corner setup WNS setup TNS hold WNS  hold TNS  boundary hold boundary skew spine ins slice ins
+=========== ========= ========= ======== ========= ============= ============= ========= =========
+func SS     -12.2     -12.2     +7.6     0         +20.4         -73.2         583.8     594.6
+func FF     +146.5    0         -21.1    -618.7    -14.8         -54.6         374.5     371.9
+shift SS    +703.8    0         +7.6     0         +20.4         -73.2         583.8     594.6
+shift FF    +808.5    0         -21.1    -618.7    -14.8         -54.6         374.5     371.9
+capture SS  +703.8    0         +7.6     0         +20.4         -73.2         583.8     594.6
+capture FF  +808.5    0         -21.1    -618.7    -14.8         -54.6         374.5     371.9
+=========== ========= ========= ======== ========= ============= ============= ========= =========
+
+The setup miss is ``scan_in[29]`` into ``u_slice_7/u_realigner/wr_addr[7]`` SI: the top's wire
+into the slice pin arrives with 427 ps of slew at the slice's first hold buffer, which then takes
+102 ps; the top's own timing sees the slice through its timing view and does not see it. The
+worst boundary pair is ``u_slice_0/u_realigner/wr_data[58]`` into
+``g_ports[0].u_port/word_data[58]``.
