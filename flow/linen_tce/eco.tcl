@@ -223,12 +223,83 @@ if {[info exists ::env(TOP_ECO_HOLD_MARGIN)]} {
 } else {
   set ::env(HOLD_SLACK_MARGIN) 15
 }
-repair_timing_helper
+repair_timing_helper -setup
+# Hold is repaired apart, in at most 300 rounds. With the 15 ps margin on run linen_tce_17's ECO
+# the repair met hold everywhere within a few hundred rounds (1,737 endpoints under the margin at
+# the start) and then went on past 1,000 rounds on one slice-output register,
+# g_ports[0].u_port/word_data[127] at +4.0 ps, adding buffers with no gain, and was stopped.
+repair_timing_helper -hold -max_iterations 300
+# SCAN INPUTS WITH A HOLD MISS
+# The resizer buffers a hold miss at the driver, so a scan input that shares its driver with
+# functional loads on setup-critical paths cannot be mended: at run linen_tce_17's global route
+# u_crossbar/g_mouths[2].gathered_word[20]/SI, fed straight from the QN of gathered_word[21], kept
+# -11.8 ps at FF after 770 rounds of the hold repair (RSZ-0064), its launch and capture leaves
+# 75.4 ps apart at FF. Each scan input that still misses hold and shares its net gets a buffer of
+# its own in front of it, and hold is repaired once more.
+# The resizer's buffer insertion legalizes each new buffer through the detailed placer, which
+# stops with a floating point exception when nothing has set it up yet; a placement check does
+# (its report on the unlegalized repair buffers is not read here).
+catch {check_placement}
+set scan_hold 0
+foreach path [find_timing_paths -path_delay min -group_path_count 10000 -endpoint_path_count 1 -slack_max 0] {
+  set pin [get_property $path endpoint]
+  if {[get_property $pin lib_pin_name] ne "SI"} continue
+  set net [get_nets -of_objects $pin]
+  if {[llength [get_pins -of_objects $net]] + [llength [get_ports -quiet -of_objects $net]] <= 2} continue
+  set iterm [sta::sta_to_db_pin $pin]
+  lassign [[$iterm getInst] getLocation] x y
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -net $net -load_pins $pin \
+    -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] -buffer_name scan_hold_$scan_hold
+  utl::info FLW 953 [format "%s: hold %.1f ps, gets scan_hold_%d." [get_full_name $pin] \
+    [get_property $path slack] $scan_hold]
+  incr scan_hold
+}
+if {$scan_hold} {
+  repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
+}
 # Timing repair left three slew pins (331 ps at most, against 320) on buffers that drive a
 # dispatch bit to two slices (run linen_tce_10's ECO), so slew is repaired once more.
 unset_case_analysis [get_ports scan_mode]
 repair_design -slew_margin 35 -cap_margin 15
 set_case_analysis 0 [get_ports scan_mode]
+# LONG WIRES OVER THE SLEW LIMIT
+# Two crossbar nets, each a BUFx16f at (305, 141) um driving one AOI21 250 um away, kept 455 ps of
+# slew at their load at the global route of run linen_tce_17 after every repair, as they did at
+# run 16's sign-off (417 and 424 ps): the resizer's wire buffering goes by its own wire estimate,
+# under which one driver carries the wire. A load pin still over the limit, alone on its net and
+# over 100 um from its driver, gets a repeater midway, and slew is repaired once more.
+unset_case_analysis [get_ports scan_mode]
+report_check_types -max_slew -violators > $::env(REPORTS_DIR)/6_eco_slew.rpt
+set_case_analysis 0 [get_ports scan_mode]
+set slew_channel [open $::env(REPORTS_DIR)/6_eco_slew.rpt]
+set slew_lines [split [read $slew_channel] \n]
+close $slew_channel
+set repeaters 0
+set dbu [$block getDbUnitsPerMicron]
+foreach line $slew_lines {
+  if {![regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+\s+\(VIOLATED\)} $line -> pin_name]} continue
+  set pin [get_pins -quiet $pin_name]
+  if {![llength $pin] || [get_property $pin direction] ne "input"} continue
+  set net [get_nets -of_objects $pin]
+  set loads [get_pins -of_objects $net -filter "direction == input"]
+  set drivers [get_pins -quiet -of_objects $net -filter "direction == output"]
+  if {[llength $loads] != 1 || [llength $drivers] != 1} continue
+  lassign [[[sta::sta_to_db_pin $drivers] getInst] getLocation] x0 y0
+  lassign [[[sta::sta_to_db_pin $pin] getInst] getLocation] x1 y1
+  set length [expr {(abs($x1 - $x0) + abs($y1 - $y0)) / double($dbu)}]
+  if {$length < 100} continue
+  insert_buffer -buffer_cell BUFx4_ASAP7_75t_R -net $net -load_pins $pin \
+    -location [list [expr {($x0 + $x1) / 2.0 / $dbu}] [expr {($y0 + $y1) / 2.0 / $dbu}]] \
+    -buffer_name slew_repeater_$repeaters
+  utl::info FLW 954 [format "%s: %.0f um from its driver, gets slew_repeater_%d midway." $pin_name $length $repeaters]
+  incr repeaters
+}
+if {$repeaters} {
+  unset_case_analysis [get_ports scan_mode]
+  repair_design -slew_margin 35 -cap_margin 15
+  set_case_analysis 0 [get_ports scan_mode]
+}
 report_check_types -max_slew -max_capacitance -violators
 report_worst_slack -max
 report_worst_slack -min
