@@ -1,0 +1,64 @@
+Run linen_tce_17: every spine leaf leveled
+==========================================
+
+Variant ``r17``, the clock tree step (``flow/linen_tce/clock_branches.tcl``) at d02653f, started
+from run 16's placement (``3_place.odb`` of ``r16``, copied; the steps before the clock tree are
+unchanged since run 16). Its ECO (``r17_eco``) from the saved global route.
+
+Why
+---
+
+Run 16's ECO, signed off (``runs/linen_tce_16.rst``), missed hold at FF on 20 endpoints and port
+skew by 2.4 ps, and the flow's routed timing of it had its worst setup and hold paths between a
+leveled and an unleveled leaf: the boundary leveling put delay stages in front of the 195 leaves
+that clock boundary registers, with every other register on those leaves, and left the other 133
+leaves about 40 ps earlier. This run levels every spine leaf to one target, the latest leaf that
+clocks boundary registers.
+
+Clock tree (placement parasitics, SS, midpoint arrivals)
+--------------------------------------------------------
+
+- Before leveling: 328 spine leaves (195 of them clock boundary registers) at 551.2 to 611.3 ps,
+  median 584.5 ps; target 611.3 ps. (The message number in this run's log is FLW-0975; the
+  committed step prints it as FLW-0951.)
+- Leaf leveling: 580 stages in 5 rounds (run 16: 328 stages); leaves end -9.5 to +8.0 ps before
+  the target, 18 of 328 more than 8 ps after it.
+- The slices' spine boundary registers then lie at 601.1 to 632.4 ps (each slice's spread 16.3 to
+  28.4 ps) and the four channels' registers at 604.8 to 618.9 ps; mean arrival 611.9 ps at SS
+  (run 16: 604.6 ps) and 384.7 ps at FF.
+- The leveling loop ran in about 20 minutes of the clock tree step's 25.5 (1,532 s for
+  ``cts_repair.tcl``).
+
+Global route (the flow's step)
+------------------------------
+
+No overflow (25.9% of the resources used; M3 41.6%). Before repair: setup -79.4 ps (TNS
+-907.9 ps) and hold -27.5 ps (run 16: -79.5 ps, TNS -2,030.8 ps, and -25.8 ps). After repair:
+setup -26.3 ps (TNS -59.8 ps, three crossbar endpoints, the worst
+``g_mouths[1].selected_word[41]``), hold -11.8 ps (run 16: -12.7 ps, TNS -16.5 ps, and -0.0 ps).
+
+The hold repair left one endpoint after 770 rounds (RSZ-0064):
+``u_crossbar/g_mouths[2].gathered_word[20]/SI`` at -11.8 ps, fed straight from the QN of
+``gathered_word[21]``, whose leaf (``clkbuf_leaf_220``, one level stage) clocks at 377.7 ps at FF
+against the capturing leaf's 453.1 ps (``clkbuf_leaf_219``, two level stages, on another
+third-level branch); 34.4 ps come back as common-path pessimism. The resizer buffers hold at the
+driver, and the driver also feeds the functional path.
+
+Two crossbar pins stayed at 455 ps of slew (``u_crossbar/_9777_/A2`` and ``_9577_/A2``): each net is
+a BUFx16f at (305, 141) um driving one AOI21 about 257 um away, the same two pins that run 16's
+sign-off listed at 417 and 424 ps.
+
+ECO, first try (stopped)
+------------------------
+
+With the 15 ps hold margin the ECO's first global route showed setup -36.4 ps and hold -0.0 ps;
+design repair (fanout bound 64, 35% slew margin) found 805 slew, 55 fanout and 1 capacitance
+violations and inserted 1,097 buffers in 563 nets. Its hold repair found 1,737 endpoints under the
+margin, reached zero hold TNS, and then went on past 1,000 rounds on
+``g_ports[0].u_port/word_data[127]`` at +4.0 ps with no gain; it was stopped after 19 minutes.
+
+The ECO now repairs setup and hold apart, hold in at most 300 rounds, then gives each scan input
+still missing hold a buffer of its own and repairs hold again, and puts a repeater midway on any
+single-load wire over 100 um still over the slew limit (07120f0). Both new steps were tried on
+this run's global route in a probe: ``gathered_word[20]/SI`` got its buffer, and the two crossbar
+pins their repeaters, after which the slew report of the probe listed no pin.
