@@ -26,8 +26,8 @@ Clock tree (placement parasitics, SS, midpoint arrivals)
 - The slices' spine boundary registers then lie at 601.1 to 632.4 ps (each slice's spread 16.3 to
   28.4 ps) and the four channels' registers at 604.8 to 618.9 ps; mean arrival 611.9 ps at SS
   (run 16: 604.6 ps) and 384.7 ps at FF.
-- The leveling loop ran in about 20 minutes of the clock tree step's 25.5 (1,532 s for
-  ``cts_repair.tcl``).
+- The flow's own clock tree part (``cts_repair.tcl``) took 1,532 s against 720 s in run 16; how
+  much of that is the leveling was not measured.
 
 Global route (the flow's step)
 ------------------------------
