@@ -224,11 +224,12 @@ if {[info exists ::env(TOP_ECO_HOLD_MARGIN)]} {
   set ::env(HOLD_SLACK_MARGIN) 15
 }
 repair_timing_helper -setup
-# Hold is repaired apart, in at most 300 rounds. With the 15 ps margin on run linen_tce_17's ECO
-# the repair met hold everywhere within a few hundred rounds (1,737 endpoints under the margin at
-# the start) and then went on past 1,000 rounds on one slice-output register,
-# g_ports[0].u_port/word_data[127] at +4.0 ps, adding buffers with no gain, and was stopped.
-repair_timing_helper -hold -max_iterations 300
+# Hold is repaired apart, in at most 500 passes. With the 15 ps margin on run linen_tce_17's ECO
+# the repair met hold everywhere within about 450 passes (1,737 endpoints under the margin at the
+# start) and then went on past 1,000 on one slice-output register,
+# g_ports[0].u_port/word_data[127] at +4.0 ps, adding buffers with no gain, and was stopped twice
+# (-max_iterations does not bound the hold repair; -max_passes does).
+repair_timing_helper -hold -max_passes 500
 # SCAN INPUTS WITH A HOLD MISS
 # The resizer buffers a hold miss at the driver, so a scan input that shares its driver with
 # functional loads on setup-critical paths cannot be mended: at run linen_tce_17's global route
