@@ -57,8 +57,13 @@ violations and inserted 1,097 buffers in 563 nets. Its hold repair found 1,737 e
 margin, reached zero hold TNS, and then went on past 1,000 rounds on
 ``g_ports[0].u_port/word_data[127]`` at +4.0 ps with no gain; it was stopped after 19 minutes.
 
-The ECO now repairs setup and hold apart, hold in at most 300 rounds, then gives each scan input
+The ECO now repairs setup and hold apart, then gives each scan input
 still missing hold a buffer of its own and repairs hold again, and puts a repeater midway on any
 single-load wire over 100 um still over the slew limit (07120f0). Both new steps were tried on
 this run's global route in a probe: ``gathered_word[20]/SI`` got its buffer, and the two crossbar
 pins their repeaters, after which the slew report of the probe listed no pin.
+
+A second try with the hold repair given ``-max_iterations 300`` stalled the same way (past 990
+passes, ``word_data[127]`` at +4.0 ps, hold TNS 0) and was stopped: that bound does not end the
+hold repair. The third try bounds it with ``-max_passes 500`` (6236ec2) and routes in 25
+passes.
