@@ -214,35 +214,34 @@ if {[info exists ::env(TOP_ECO_SETUP_MARGIN)]} {
 } else {
   set ::env(SETUP_SLACK_MARGIN) 15
 }
-# Hold is repaired with TOP_ECO_HOLD_MARGIN (15 ps) instead of the flow's 10 ps: run linen_tce_16's
-# ECO met hold by +10.0 ps on its global route, and its routed database missed by up to 17.8 ps at
-# FF on input ports into ingress registers (in_data[189] into u_ingress/skid_data[189]) and by
-# 8.3 ps on scan_in[34]; a hold miss cannot be mended after routing without a new route.
+# Hold is repaired apart from setup, with TOP_ECO_HOLD_MARGIN (3 ps). Run linen_tce_16's ECO met
+# hold by +10.0 ps on its global route with the flow's 10 ps margin, and its routed database
+# missed by up to 21.1 ps at FF, from the skew between leveled and unleveled leaves that run
+# linen_tce_17 removes. With a 15 ps margin the hold repair of run 17's ECO met hold everywhere
+# within about 450 passes (1,737 endpoints under the margin at the start), then went on past
+# 1,000 passes on one slice-output register, g_ports[0].u_port/word_data[127] at +4.0 ps,
+# adding buffers with no gain; neither -max_iterations nor -max_passes 500 ended it, and it was
+# stopped three times. A margin under that register's slack lets the repair end.
 if {[info exists ::env(TOP_ECO_HOLD_MARGIN)]} {
   set ::env(HOLD_SLACK_MARGIN) $::env(TOP_ECO_HOLD_MARGIN)
 } else {
-  set ::env(HOLD_SLACK_MARGIN) 15
+  set ::env(HOLD_SLACK_MARGIN) 3
 }
 repair_timing_helper -setup
-# Hold is repaired apart, in at most 500 passes. With the 15 ps margin on run linen_tce_17's ECO
-# the repair met hold everywhere within about 450 passes (1,737 endpoints under the margin at the
-# start) and then went on past 1,000 on one slice-output register,
-# g_ports[0].u_port/word_data[127] at +4.0 ps, adding buffers with no gain, and was stopped twice
-# (-max_iterations does not bound the hold repair; -max_passes does).
-repair_timing_helper -hold -max_passes 500
 # SCAN INPUTS WITH A HOLD MISS
 # The resizer buffers a hold miss at the driver, so a scan input that shares its driver with
 # functional loads on setup-critical paths cannot be mended: at run linen_tce_17's global route
 # u_crossbar/g_mouths[2].gathered_word[20]/SI, fed straight from the QN of gathered_word[21], kept
 # -11.8 ps at FF after 770 rounds of the hold repair (RSZ-0064), its launch and capture leaves
-# 75.4 ps apart at FF. Each scan input that still misses hold and shares its net gets a buffer of
-# its own in front of it, and hold is repaired once more.
+# 75.4 ps apart at FF. Each scan input under the hold margin that shares its net gets a buffer of
+# its own in front of it before the hold repair. (Run 17's ECO saw this pin at -0.0 ps on its
+# first global route, and the repair's margin takes in pins under it too.)
 # The resizer's buffer insertion legalizes each new buffer through the detailed placer, which
 # stops with a floating point exception when nothing has set it up yet; a placement check does
 # (its report on the unlegalized repair buffers is not read here).
 catch {check_placement}
 set scan_hold 0
-foreach path [find_timing_paths -path_delay min -group_path_count 10000 -endpoint_path_count 1 -slack_max 0] {
+foreach path [find_timing_paths -path_delay min -group_path_count 10000 -endpoint_path_count 1 -slack_max $::env(HOLD_SLACK_MARGIN)] {
   set pin [get_property $path endpoint]
   if {[get_property $pin lib_pin_name] ne "SI"} continue
   set net [get_nets -of_objects $pin]
@@ -256,9 +255,7 @@ foreach path [find_timing_paths -path_delay min -group_path_count 10000 -endpoin
     [get_property $path slack] $scan_hold]
   incr scan_hold
 }
-if {$scan_hold} {
-  repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
-}
+repair_timing_helper -hold
 # Timing repair left three slew pins (331 ps at most, against 320) on buffers that drive a
 # dispatch bit to two slices (run linen_tce_10's ECO), so slew is repaired once more.
 unset_case_analysis [get_ports scan_mode]
