@@ -67,3 +67,24 @@ A second try with the hold repair given ``-max_iterations 300`` stalled the same
 passes, ``word_data[127]`` at +4.0 ps, hold TNS 0) and was stopped: that bound does not end the
 hold repair. The third try bounds it with ``-max_passes 500`` (6236ec2) and routes in 25
 passes.
+
+That try stalled too (past 1,000 passes, the same register at +4.0 ps) and was stopped. The ECO
+that went through (400a908) repairs hold with a 3 ps margin, under that register's slack, and gives
+the scan inputs under the margin their own buffer before the hold repair.
+
+ECO (third try, 400a908)
+---------------------
+
+- First global route: setup -36.4 ps, hold -0.0 ps; seven port buffers, eight clock sink buffers
+  (clock pins at 50.0 to 78.1 ps of slew, among them ``g_ports[0].u_port/word_data[58]`` at
+  78.1 ps).
+- Design repair (fanout bound 64, 35% slew margin): 805 slew, 55 fanout and 1 capacitance
+  violations; 299 cells resized, 1,097 buffers in 563 nets.
+- Setup repair (15 ps margin): 39 cells resized (30 to a faster threshold), 3 buffers in, 2 out.
+- Scan inputs: ``g_ports[0].u_port/wr_slot/SI`` (-7.7 ps), ``g_mouths[2].gathered_word[20]/SI``
+  (+1.4 ps) and ``u_dispatch/dis_valid[7]/SI`` (+1.4 ps) got their own buffers.
+- Hold repair (3 ps margin): 9 endpoints, the worst -15.1 ps on ``g_ports[0].u_port/word_data[58]``;
+  11 hold buffers, 8 seconds.
+- Slew once more: 201 nets, 9 cells resized, 21 buffers; no pin left for the midway repeaters.
+- At the end, on global-route parasitics: setup +15.7 ps, hold +3.4 ps; 1,474 new or resized
+  cells legalized, 2,223 nets rerouted; then the full reroute in 25 passes at 10 threads.
