@@ -118,9 +118,14 @@ Open:
   the slices -14.8 ps, and 73.2 ps of skew across a slice boundary at SS. The hold misses and the
   port skew trace to the boundary leveling, which delayed whole leaves and left the others about
   40 ps earlier (`runs/linen_tce_16.rst`).
-- Run linen_tce_17 (at d02653f) levels every spine leaf to one target (328 leaves at 551.2 to
-  611.3 ps before, all but 18 within 8 ps of the target after, 580 stages; placement
-  parasitics), and its ECO repairs hold with 15 ps of margin, slew with 35% and fanout to 64.
+- Run linen_tce_17 (clock tree at d02653f, from run 16's placement) levels every spine leaf to
+  one target: 328 leaves at 551.2 to 611.3 ps before, all but 18 within 8 ps of the target after,
+  580 stages (placement parasitics). Global route: no overflow, setup -26.3 ps and hold -11.8 ps
+  after repair. Its ECO (`r17_eco`, flow at 400a908; `runs/linen_tce_17.rst`) bounds fanout
+  at 64, repairs slew with a 35% margin, gives scan inputs under the hold margin their own
+  buffer, and repairs hold with a 3 ps margin: with 15 ps the resizer's hold repair stalled on
+  one slice-output register at +4.0 ps and no bound ended it. It ended at setup +15.7 ps and hold
+  +3.4 ps on global-route parasitics.
 - The previous whole sign-off run of the top, on the ECO variant of run
   linen_tce_10 (`signoff run signoff/linen_tce.toml -D top_variant=r10_eco --record`, at
   ba730c1), ends in SIGNOFF FAIL: 25 checks pass and four fail. Passed: lock, size, design, bench,
