@@ -288,3 +288,23 @@ standard-cell area in um2.
      - 7 (router, after 25 passes); 0 in sign-off DRC's 335 sampled windows
      - 118,468 (73%, slices counted as cells)
      - 26718ca (flow), 8de4060 (run 16)
+   * - linen_tce_17
+     - linen_tce
+     - global route, repaired (every spine leaf leveled)
+     - -26.3 (global route, after repair)
+     - -59.8 (global route, after repair)
+     - -11.8 (global route, after repair)
+     - 0
+     -
+     -
+     - d02653f
+   * - linen_tce_17 (ECO, r17_eco)
+     - linen_tce
+     - ECO from run 17's global route, routed in full (25 passes), LVT swap, GDS, whole sign-off (SIGNOFF FAIL, 24 checks pass; clocks fails only on its stale pending row)
+     - +5.4 (sign-off, func SS)
+     - 0 (sign-off)
+     - -13.3 (sign-off, FF, 33 endpoints); -11.0 at TT; -5.3 at SS
+     - 0
+     - 14 (router, after 25 passes, all at one place); 0 in sign-off DRC's sampled windows
+     - 118,615 (73%, slices counted as cells)
+     - 400a908 (flow), d02653f (run 17)

@@ -88,3 +88,67 @@ ECO (third try, 400a908)
 - Slew once more: 201 nets, 9 cells resized, 21 buffers; no pin left for the midway repeaters.
 - At the end, on global-route parasitics: setup +15.7 ps, hold +3.4 ps; 1,474 new or resized
   cells legalized, 2,223 nets rerouted; then the full reroute in 25 passes at 10 threads.
+
+Routing and flow timing
+-----------------------
+
+``make top-eco TOP_VARIANT=r17 TOP_ECO_SOURCE=5_1_grt TOP_CORES=10 TOP_DRT_END_ITER=25``: global
+route without overflow; violations after each pass 15,848, 4,310, 3,971, 565, 267, 159, 92, 70,
+66, 66, 60, 54, 63, 57, 57, 44, 44, 61, 31, 31, 31, then 14 in the last four passes, all within
+2 um of (187.4, 137.8) um on the ``g_mouths[2].selected_word`` registers beside slice 5, where run
+15's ECO kept its one violation too. The LVT swap step took 274 cells on setup paths to LVT. The
+flow's routed timing after it: setup +5.4 ps at SS, hold -11.8 ps at SS and -18.5 ps at FF (TNS
+-320.6 ps), mean clock arrival 595.4 ps at SS and 380.8 ps at FF, 118,615 um2 (73%). The hold
+misses at FF are input ports: ``scan_in[34]`` into ``u_dispatch/dis_data[702]`` SI (-18.5 ps) and
+``in_data`` into ``u_ingress`` (-16.7 ps on ``in_data[183]``), as in run 16's ECO.
+
+Sign-off
+--------
+
+``signoff run signoff/linen_tce.toml -D top_variant=r17_eco -j 12 --record`` (signoff 1.6d):
+SIGNOFF FAIL, 24 checks pass.
+
+- clocks passes on the design: port skew 30.0 ps against 45.45 ps (run 16's ECO: 47.9 ps), clock
+  slew 40.7 ps; the check fails only because its pending row no longer matches, and the row is
+  gone.
+- slack: setup +5.4 ps in every mode; hold -13.3 ps at FF (33 endpoints), -11.0 ps at TT, -5.3 ps
+  at SS (1 endpoint), the worst ``scan_in[34]`` into ``u_dispatch/dis_data[702]`` SI.
+- electrical: 11 slew pins at SS (worst ``wire6008/A`` 348.4 ps), 2 at FF; no capacitance pin;
+  ``scan_in[38]`` meets logic with no buffer (run 16's ECO: 104 slew pins).
+- routing: the router's 14 violations; lvs: 2 shorts from them; drc passes (0 markers in the
+  sampled windows).
+- IR drop 1.58%, power 256.2 mW, 44,353 cells in the spine, 0% SLVT (``flow/check_vt.py``).
+
+Flat timing
+-----------
+
+``make flat-timing FLAT_JOBS=3 FLAT_OUT=build/flat_timing/r17_eco``: 0 passed, 6 failed.
+
+=========== ========= ========= ======== ========= ============= ============= ========= =========
+mode corner setup WNS setup TNS hold WNS  hold TNS  boundary hold boundary skew spine ins slice ins
+=========== ========= ========= ======== ========= ============= ============= ========= =========
+func SS     -15.4     -15.4     -5.3     -5.3      +6.9          -89.1         595.4     591.5
+func FF     +167.7    0         -24.7    -1,109.4  -24.7         -67.1         380.8     370.6
+shift SS    +697.2    0         -5.3     -5.3      +6.9          -89.1         595.4     591.5
+shift FF    +804.9    0         -24.7    -1,109.4  -24.7         -67.1         380.8     370.6
+capture SS  +697.2    0         -5.3     -5.3      +6.9          -89.1         595.4     591.5
+capture FF  +804.9    0         -24.7    -1,109.4  -24.7         -67.1         380.8     370.6
+=========== ========= ========= ======== ========= ============= ============= ========= =========
+
+The setup miss is ``scan_in[28]`` into ``u_slice_7/u_staging/record_addr0[5][13]``, a top port wire
+into a slice pin. The worst boundary pair is again ``u_slice_0/u_realigner/wr_data[58]`` into
+``g_ports[0].u_port/word_data[58]``, whose clock pin the ECO gave a clock sink buffer (78.1 ps of
+clock slew before it); flat hold out of the slices is worse than in run 16's ECO (-24.7 against
+-14.8 ps).
+
+What this run decided
+---------------------
+
+Leveling every leaf met the port skew bar and cut the sign-off hold misses from 20 endpoints at
+-21.1 ps to 33 at -13.3 ps, and the ECO's fanout bound removed the 142-load scan-enable net's 94
+slew pins. It did not close the top: the input-port hold paths lose 17 to 19 ps between global
+route and routing in both ECOs, which the ECO now answers with 20 ps more hold uncertainty on
+the registers that capture from input ports (committed, not yet run); the routing hotspot at
+(187.4, 137.8) um needs the grid's via stack there moved or a keep-out; and flat timing across the
+slice boundary (skew, hold out of the slices) is worse, with the ECO's clock sink buffer on a
+boundary register as one seen cause.
