@@ -8,7 +8,7 @@ through four 128-bit bank-group ports, reporting each tile in order. It is built
 `linen_tce`, which we call the spine. Each slice stages its output in two `fakeram_256x64`
 SRAMs, sixteen in all.
 
-| slice, routed after its ECO (run tce_slice_06, 5a9e644; run tce_slice_07 moved one SRAM by 48 nm) | top, routed, wires only (run linen_tce_16's ECO, `r16_eco`, with the flow at 26718ca: the channel trees balanced after the leveling, the east-edge M7 straps out, the ECO from the global route; 25 router passes, 7 violations left; the slices are drawn as outlines) |
+| slice, routed after its ECO (run tce_slice_06, 5a9e644; run tce_slice_07 moved one SRAM by 48 nm) | top, routed, wires only (run linen_tce_17's ECO, `r17_eco`, with the flow at 400a908: every spine leaf leveled, the ECO from the global route; 25 router passes, 14 violations left at one place; the slices are drawn as outlines) |
 |---|---|
 | ![Routed slice](doc/images/tce_slice_routed.png) | ![Routed top](doc/images/linen_tce_routed.png) |
 
@@ -28,25 +28,25 @@ A dash means not measured yet.
 
 | target | specification | tce_slice | linen_tce | run, commit |
 |---|---|---|---|---|
-| clk_core at SS, setup WNS (5% OCV, 27 ps uncertainty) | 909 ps | +14.6 ps, sign-off, routed, every mode | met by the top alone: +5.1 ps, whole sign-off run of run 16's ECO, every mode (the `row_odd` select); flat timing of the same database misses by 12.2 ps (func, `scan_in[29]` into slice 7's chain) | slice: tce_slice_07 at 14b2a28, again at ba0b867; top: `r16_eco` (flow at 26718ca, run linen_tce_16 at 8de4060), `signoff run` and `make flat-timing` at a5d34b5 |
-| hold at FF (8 ps uncertainty) | met | +6.1 ps, sign-off | missed: -21.1 ps at FF (20 endpoints) and -10.9 ps at TT, +7.6 ps at SS, whole sign-off run, the worst a mouth register's scan hop between two leaves 91 ps apart; flat timing -21.1 ps, out of the slices -14.8 ps | same |
+| clk_core at SS, setup WNS (5% OCV, 27 ps uncertainty) | 909 ps | +14.6 ps, sign-off, routed, every mode | met by the top alone: +5.4 ps, whole sign-off run of run 17's ECO, every mode (+5.1 ps in run 16's ECO); flat timing of the same database misses by 15.4 ps (func, SS, `scan_in[28]` into slice 7) | slice: tce_slice_07 at 14b2a28, again at ba0b867; top: `r17_eco` (flow at 400a908, run linen_tce_17 at d02653f), `signoff run` and `make flat-timing` at a9d5e26 |
+| hold at FF (8 ps uncertainty) | met | +6.1 ps, sign-off | missed: -13.3 ps at FF (33 endpoints), -11.0 ps at TT, -5.3 ps at SS, whole sign-off run, input ports into `u_dispatch` and `u_ingress`; flat timing -24.7 ps, out of the slices -24.7 ps | same |
 | zero-run pointer loop | one cycle | met (setup passes at sign-off); +96.8 ps when placed | | tce_slice_06; `make slice-timing` at 889dc63 |
 | throughput, `FIGURE cycles_per_block` | top 2.0, slice 16 | 16.0 | 2.000 | `signoff run --only bench` at 79e67c4, slice in tce_slice_07 |
 | mixed stream (one 64-token zero-run block in 16) | reported | | 3.87 | `signoff run --only bench` at 79e67c4 |
 | eight-plane blocks (three beats) | reported | | 3.00 | same |
 | unaligned tiles | reported | 18 to 32 cycles a block | 3.00 | same |
 | cells | 22,000 a slice, 17,000 top | 41,753 at synthesis, 42,587 routed | 29,741 at synthesis | slice: tce_slice_06; top: sign-off's size check on linen_tce_10 at 79e67c4 |
-| SLVT share | at most 25% | 0% routed | 0% (43,317 cells: 12,818 LVT, 30,499 RVT); 0% in all (384,013 cells) | `flow/check_vt.py` on the sign-off netlists of the slice at ba0b867 and `r16_eco` |
-| utilization | slice starts at 48% | 48.0% at the start, 54% routed | 73% routed, slices counted as cells (118,468 um2) | `make slice-place` at 889dc63, tce_slice_05; top: `r16_eco` final report |
+| SLVT share | at most 25% | 0% routed | 0% (44,353 cells: 13,116 LVT, 31,237 RVT); 0% in all (385,049 cells) | `flow/check_vt.py` on the sign-off netlists of the slice at ba0b867 and `r17_eco` |
+| utilization | slice starts at 48% | 48.0% at the start, 54% routed | 73% routed, slices counted as cells (118,615 um2) | `make slice-place` at 889dc63, tce_slice_05; top: `r17_eco` final report |
 | top channels | at most 12 um, five a side | | 11.71 to 11.92 um | `make top-place` at 0478619 |
 | routing layers | slice M6, top M7 | M6 | M7 | flow settings, `flow/check_settings.py` |
-| static IR drop | 3% a rail (1% slice, 2% top) | 0.37% (VDD), 0.36% (VSS), sign-off | 1.62% (11.4 mV), sign-off, M7 every 5.12 um and 2.0 um M9 straps | tce_slice_06, same in tce_slice_07; top: `r16_eco` whole sign-off run |
-| registers on both sides of a slice boundary | within 20 ps | 472 boundary registers within 20.2 ps at SS (229.8 to 250.0 ps) | missed: 73.2 ps at SS and 54.6 ps at FF at the worst pair in flat timing (slice 0's realigner into `g_ports[0]`), every mode; slices 10.8 ps behind the spine's mean at SS (594.6 against 583.8 ps) | `r16_eco`, `make flat-timing`; slice views at ba0b867 |
-| port registers against the mean arrival | sign-off's bar (45 ps) | 16.4 ps | missed: 47.9 ps at SS (31 of 2,327 port registers over, `u_ingress/beat_data[76]` on a leaf that the boundary leveling did not reach); clock slew passes (40.9 ps) | tce_slice_07; top: `r16_eco` whole sign-off run |
-| port budgets | in 450, smem 400, tile 350, tex 320 ps, reg 2 ns | slice's own: 545 ps in, 500 ps out, met | met: every port meets its budget in sign-off's output checks (worst `scan_out[30]` +18.4 ps at SS); `signoff --early` passes | tce_slice_06, `make ci`; top: `r16_eco` whole sign-off run |
+| static IR drop | 3% a rail (1% slice, 2% top) | 0.37% (VDD), 0.36% (VSS), sign-off | 1.58%, sign-off, M7 every 5.12 um and 2.0 um M9 straps | tce_slice_06, same in tce_slice_07; top: `r17_eco` whole sign-off run |
+| registers on both sides of a slice boundary | within 20 ps | 472 boundary registers within 20.2 ps at SS (229.8 to 250.0 ps) | missed: 89.1 ps at SS and 67.1 ps at FF at the worst pair in flat timing (slice 0's realigner into `g_ports[0]`, a register with a clock sink buffer from the ECO), every mode; slices 3.9 ps ahead of the spine's mean at SS (591.5 against 595.4 ps); run 16's ECO: 73.2 ps | `r17_eco`, `make flat-timing`; slice views at ba0b867 |
+| port registers against the mean arrival | sign-off's bar (45 ps) | 16.4 ps | met: 30.0 ps at SS, sign-off's clocks check (clock slew 40.7 ps); run 16's ECO missed with 47.9 ps | tce_slice_07; top: `r17_eco` whole sign-off run |
+| port budgets | in 450, smem 400, tile 350, tex 320 ps, reg 2 ns | slice's own: 545 ps in, 500 ps out, met | met in sign-off's setup and output checks of `r16_eco` (worst `scan_out[30]` +18.4 ps at SS) and `r17_eco` (setup +5.4 ps); `signoff --early` passes | tce_slice_06, `make ci`; top: `r16_eco` and `r17_eco` whole sign-off runs |
 
 The slice is signed off: its whole sign-off run ends in SIGNOFF PASS (run tce_slice_07; rebuilt from committed files at 3a5ff17 and again at ba0b867, with the same figures). The top
-is not: its latest whole sign-off run (run linen_tce_16's ECO, `r16_eco`) ends in SIGNOFF FAIL with 23 checks passed; DRC and LVS are clean and failed only on their stale pending rows, which are gone. The open items are listed in `signoff/pending` and in the section below.
+is not: its latest whole sign-off run (run linen_tce_17's ECO, `r17_eco`) ends in SIGNOFF FAIL with 24 checks passed; open are hold (-13.3 ps at FF), slew (11 pins), routing (14 router violations at one place) and LVS (2 shorts from them), and flat timing fails. The open items are listed in `signoff/pending` and in the section below.
 
 ## What is closed and what is open
 
@@ -121,11 +121,17 @@ Open:
 - Run linen_tce_17 (clock tree at d02653f, from run 16's placement) levels every spine leaf to
   one target: 328 leaves at 551.2 to 611.3 ps before, all but 18 within 8 ps of the target after,
   580 stages (placement parasitics). Global route: no overflow, setup -26.3 ps and hold -11.8 ps
-  after repair. Its ECO (`r17_eco`, flow at 400a908; `runs/linen_tce_17.rst`) bounds fanout
-  at 64, repairs slew with a 35% margin, gives scan inputs under the hold margin their own
-  buffer, and repairs hold with a 3 ps margin: with 15 ps the resizer's hold repair stalled on
-  one slice-output register at +4.0 ps and no bound ended it. It ended at setup +15.7 ps and hold
-  +3.4 ps on global-route parasitics.
+  after repair. Its ECO (`r17_eco`, flow at 400a908) bounds fanout at 64, repairs slew with a 35%
+  margin, gives scan inputs under the hold margin their own buffer, and repairs hold with a 3 ps
+  margin: with 15 ps the resizer's hold repair stalled on one slice-output register at +4.0 ps
+  and no bound ended it. It ended at setup +15.7 ps and hold +3.4 ps on global-route parasitics,
+  routed in 25 passes to 14 violations, all within 2 um of (187.4, 137.8) um beside slice 5, where
+  run 15's ECO kept its one violation. Whole sign-off: SIGNOFF FAIL, 24 checks pass; port skew
+  now passes (30.0 ps against 45.45 ps), setup +5.4 ps, hold -13.3 ps at FF on 33 endpoints (input
+  ports: `scan_in[34]`, `in_data` into `u_ingress`), 11 slew pins, 2 LVS shorts at the routing
+  hotspot, DRC clean, IR drop 1.58%. Flat timing fails in every mode: setup -15.4 ps, hold
+  -24.7 ps at FF, 89.1 ps of boundary skew (`runs/linen_tce_17.rst`). The ECO now also gives the
+  registers that capture from input ports 20 ps more hold uncertainty (committed, not yet run).
 - The previous whole sign-off run of the top, on the ECO variant of run
   linen_tce_10 (`signoff run signoff/linen_tce.toml -D top_variant=r10_eco --record`, at
   ba730c1), ends in SIGNOFF FAIL: 25 checks pass and four fail. Passed: lock, size, design, bench,
