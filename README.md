@@ -28,7 +28,7 @@ A dash means not measured yet.
 
 | target | specification | tce_slice | linen_tce | run, commit |
 |---|---|---|---|---|
-| clk_core at SS, setup WNS (5% OCV, 27 ps uncertainty) | 909 ps | +14.6 ps, sign-off, routed, every mode | met by the top alone: +5.4 ps, whole sign-off run of run 17's ECO, every mode (+5.1 ps in run 16's ECO); flat timing of the same database misses by 15.4 ps (func, SS, `scan_in[28]` into slice 7) | slice: tce_slice_07 at 14b2a28, again at ba0b867; top: `r17_eco` (flow at 400a908, run linen_tce_17 at d02653f), `signoff run` and `make flat-timing` at a9d5e26 |
+| clk_core at SS, setup WNS (5% OCV, 27 ps uncertainty) | 909 ps | +14.6 ps, sign-off, routed, every mode | met by the top alone: +5.4 ps, whole sign-off run of run 17's ECO, every mode (+5.1 ps in run 16's ECO); flat timing of the same database misses by 15.4 ps (func, SS, `scan_in[28]` into slice 7) | slice: tce_slice_07 at 14b2a28, again at ba0b867; top: `r17_eco` (flow at 400a908, run linen_tce_17 at d02653f), `signoff run` at 7f29a8f, `make flat-timing` at a9d5e26 |
 | hold at FF (8 ps uncertainty) | met | +6.1 ps, sign-off | missed: -13.3 ps at FF (33 endpoints), -11.0 ps at TT, -5.3 ps at SS, whole sign-off run, input ports into `u_dispatch` and `u_ingress`; flat timing -24.7 ps, out of the slices -24.7 ps | same |
 | zero-run pointer loop | one cycle | met (setup passes at sign-off); +96.8 ps when placed | | tce_slice_06; `make slice-timing` at 889dc63 |
 | throughput, `FIGURE cycles_per_block` | top 2.0, slice 16 | 16.0 | 2.000 | `signoff run --only bench` at 79e67c4, slice in tce_slice_07 |
