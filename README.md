@@ -79,7 +79,9 @@ Closed:
 
 Open:
 
-- The top is routed and has its GDS, but is not signed off. Run linen_tce_15 (`r15` at ba0b867,
+- The top is routed and has its GDS, but is not signed off. Its latest state is run linen_tce_17's
+  ECO (`r17_eco`, further below, and `signoff/pending`; routed report excerpt in
+  `runs/linen_tce_17_routed.txt`). The runs before it, in order: run linen_tce_15 (`r15` at ba0b867,
   the leveled clock tree, M7 every 5.12 um and 2.0 um M9 straps) was detail-routed in 40 passes
   (`TOP_DRT_END_ITER=40`, about three hours on twelve threads) and left 183 violations at the east
   mouths of bank groups 1 and 2. Its whole sign-off run
