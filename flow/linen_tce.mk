@@ -12,7 +12,7 @@ TOP_CORES ?= 4
 TOP_ORFS = nice $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(TOP_CONFIG) \
 	NUM_CORES=$(TOP_CORES) FLOW_VARIANT=$(TOP_VARIANT) DONT_USE_CELLS='$(ASAP7_DONT_USE)'
 
-.PHONY: top-netlist top-synth top-floorplan top-gpl top-place top-timing top-cts top-grt top-drt top-route top-eco top-eco-route top-eco-fix top-vtswap top-regrid top-clean top-check \
+.PHONY: top-netlist top-synth top-floorplan top-gpl top-place top-timing top-cts top-grt top-drt top-route top-eco top-eco-route top-eco-fix top-post-eco top-vtswap top-regrid top-clean top-check \
         top-early
 
 top-synth:
@@ -121,6 +121,32 @@ top-eco-fix:
 	$(TOP_ORFS) FLOW_VARIANT=$(TOP_ECO_VARIANT) REPORT_SDC=6_1_fill.sdc \
 	  run RUN_SCRIPT=$(CURDIR)/flow/common/report_route.tcl RUN_LOG_NAME_STEM=6_timing
 	IMAGE_DB=$(TOP_ECO_RESULTS)/6_final.odb IMAGE_PNG=$(CURDIR)/doc/images/linen_tce_routed.png IMAGE_ROUTING=1 \
+	  QT_QPA_PLATFORM=offscreen nice openroad -no_init -exit flow/common/save_image.tcl
+
+# ECO ON A ROUTED VARIANT
+# The last misses of a routed variant (TOP_POST_SOURCE, the ECO's by default) are mended by cells
+# of their own, and only the nets that those touch and the nets that its router left in violation
+# are routed again (eco_post.tcl), in a variant of its own (TOP_POST_VARIANT), which then goes
+# through the final report, the LVT swap, the GDS and the routed report as in top-eco-route.
+TOP_POST_SOURCE ?= $(TOP_ECO_VARIANT)
+TOP_POST_VARIANT ?= $(TOP_POST_SOURCE)_post
+TOP_POST_RESULTS = $(TOP_WORK)/results/asap7/linen_tce/$(TOP_POST_VARIANT)
+TOP_POST_FROM = $(TOP_WORK)/results/asap7/linen_tce/$(TOP_POST_SOURCE)
+
+top-post-eco:
+	mkdir -p $(TOP_POST_RESULTS)
+	for suffix in odb spef; do cp $(TOP_POST_FROM)/6_final.$$suffix $(TOP_POST_RESULTS)/6_post_source.$$suffix; done
+	cp $(TOP_POST_FROM)/6_1_fill.sdc $(TOP_POST_RESULTS)/6_post_source.sdc
+	cp $(TOP_POST_FROM)/1_2_yosys.v $(TOP_POST_RESULTS)/
+	$(TOP_ORFS) FLOW_VARIANT=$(TOP_POST_VARIANT) TOP_DRT_END_ITER=$(TOP_DRT_END_ITER) \
+	  TOP_POST_DRC_REPORT=$(TOP_WORK)/reports/asap7/linen_tce/$(TOP_POST_SOURCE)/6_eco_drc.rpt \
+	  run RUN_SCRIPT=$(CURDIR)/flow/linen_tce/eco_post.tcl RUN_LOG_NAME_STEM=6_post_eco
+	$(TOP_ORFS) FLOW_VARIANT=$(TOP_POST_VARIANT) do-6_report
+	$(TOP_ORFS) FLOW_VARIANT=$(TOP_POST_VARIANT) run RUN_SCRIPT=$(CURDIR)/flow/linen_tce/vt_swap.tcl RUN_LOG_NAME_STEM=6_vt_swap
+	$(TOP_ORFS) FLOW_VARIANT=$(TOP_POST_VARIANT) do-gds
+	$(TOP_ORFS) FLOW_VARIANT=$(TOP_POST_VARIANT) REPORT_SDC=6_1_fill.sdc \
+	  run RUN_SCRIPT=$(CURDIR)/flow/common/report_route.tcl RUN_LOG_NAME_STEM=6_timing
+	IMAGE_DB=$(TOP_POST_RESULTS)/6_final.odb IMAGE_PNG=$(CURDIR)/doc/images/linen_tce_routed.png IMAGE_ROUTING=1 \
 	  QT_QPA_PLATFORM=offscreen nice openroad -no_init -exit flow/common/save_image.tcl
 
 # The LVT swap of drivers near their slew limit alone, on the ECO's final database: no wire moves,
