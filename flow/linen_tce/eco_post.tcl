@@ -107,37 +107,101 @@ file delete $report_path
 set_max_transition $slew_limit [current_design]
 set_case_analysis 0 [get_ports scan_mode]
 set repeaters 0
-set seen {}
+# The pins over the margin, by net.
+set over {}
 foreach line $slew_lines {
   if {![regexp {^\s*(\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+\s+\(VIOLATED\)} $line -> name]} continue
-  if {[dict exists $seen $name]} continue
-  dict set seen $name 1
   set pin [get_pins -quiet $name]
   if {![llength $pin] || [get_property $pin direction] ne "input"} {
     utl::warn FLW 941 "Slew pin $name is not a cell input; left as it is."
     continue
   }
   set iterm [sta::sta_to_db_pin $pin]
-  set net [$iterm getNet]
+  set net_name [[$iterm getNet] getName]
+  if {![dict exists $over $net_name] || $iterm ni [dict get $over $net_name]} {
+    dict lappend over $net_name $iterm
+  }
+}
+# A net whose pins over the margin are all on standard cells and stand together, on a net of several
+# loads, is handled the same way: the second round of run linen_tce_17 (r17_post2), whose router
+# took the nets of the cells that it moved off the via stacks on long ways, left a BUFx5 with four
+# loads 100 um away on 53 fF, three of its loads over the limit and its setup path -39.5 ps in the
+# flow's routed timing. Those loads move behind one repeater midway between the driver and their
+# centre. Slice pins on a shared net are left as they are: sign-off has not found them over.
+dict for {net_name iterms} $over {
+  set net [[lindex $iterms 0] getNet]
+  set names {}
+  foreach iterm $iterms { lappend names [[$iterm getInst] getName]/[[$iterm getMTerm] getName] }
   set driver ""
   set loads 0
   foreach other [$net getITerms] {
     if {[$other isOutputSignal]} { set driver $other } else { incr loads }
   }
   set ports [$net getBTerms]
-  if {$loads != 1 || ($driver eq "" && [llength $ports] != 1)} {
-    utl::warn FLW 942 "Slew pin $name shares its net [$net getName] with [expr {$loads - 1}] other loads; left as it is."
+  if {$driver eq "" && [llength $ports] != 1} {
+    utl::warn FLW 942 "Slew pins [join $names {, }] are on a net with no single driver; left as they are."
     continue
+  }
+  if {$loads > 1} {
+    set on_blocks 0
+    foreach iterm $iterms {
+      if {[[[$iterm getInst] getMaster] isBlock]} { set on_blocks 1 }
+    }
+    if {$on_blocks} {
+      utl::warn FLW 942 "Slew pins [join $names {, }] share their net $net_name with [expr {$loads - [llength $iterms]}] other loads and include slice pins; left as they are."
+      continue
+    }
   }
   lassign [expr {$driver eq "" ? [port_location [lindex $ports 0]] : [location_of $driver]}] x0 y0
-  lassign [location_of $iterm] x1 y1
+  set x1 0.0
+  set y1 0.0
+  foreach iterm $iterms {
+    lassign [location_of $iterm] x y
+    set x1 [expr {$x1 + double($x) / [llength $iterms]}]
+    set y1 [expr {$y1 + double($y) / [llength $iterms]}]
+  }
+  set spread 0.0
+  foreach iterm $iterms {
+    lassign [location_of $iterm] x y
+    set spread [expr {max($spread, (abs($x - $x1) + abs($y - $y1)) / double($dbu))}]
+  }
   set length [expr {(abs($x1 - $x0) + abs($y1 - $y0)) / double($dbu)}]
-  if {$length < 60} {
-    utl::warn FLW 943 [format "Slew pin %s is %.0f um from its driver; left as it is." $name $length]
+  # Loads on both sides of the driver (r17_post2: u_crossbar/_7082_/A 110 um east of its driver,
+  # a scan input 7 um west, both over on one 56 fF net): the far ones alone take the repeater, and
+  # the near ones gain from the shorter net.
+  if {$spread > $length / 4.0} {
+    set far {}
+    foreach iterm $iterms {
+      lassign [location_of $iterm] x y
+      if {(abs($x - $x0) + abs($y - $y0)) / double($dbu) >= 60} { lappend far $iterm }
+    }
+    if {[llength $far] && [llength $far] < [llength $iterms]} {
+      set iterms $far
+      set names {}
+      foreach iterm $iterms { lappend names [[$iterm getInst] getName]/[[$iterm getMTerm] getName] }
+      set x1 0.0
+      set y1 0.0
+      foreach iterm $iterms {
+        lassign [location_of $iterm] x y
+        set x1 [expr {$x1 + double($x) / [llength $iterms]}]
+        set y1 [expr {$y1 + double($y) / [llength $iterms]}]
+      }
+      set spread 0.0
+      foreach iterm $iterms {
+        lassign [location_of $iterm] x y
+        set spread [expr {max($spread, (abs($x - $x1) + abs($y - $y1)) / double($dbu))}]
+      }
+      set length [expr {(abs($x1 - $x0) + abs($y1 - $y0)) / double($dbu)}]
+    }
+  }
+  if {$length < 60 || $spread > $length / 4.0} {
+    utl::warn FLW 943 [format "Slew pins %s are %.0f um from their driver, %.0f um apart; left as they are." \
+      [join $names {, }] $length $spread]
     continue
   }
-  set repeater [add_buffer post_repeater BUFx4_ASAP7_75t_R $net [list $iterm] [expr {($x0 + $x1) / 2.0}] [expr {($y0 + $y1) / 2.0}]]
-  utl::info FLW 944 [format "%s: %.0f um from its driver on [$net getName], gets %s midway." $name $length $repeater]
+  set repeater [add_buffer post_repeater BUFx4_ASAP7_75t_R $net $iterms [expr {($x0 + $x1) / 2.0}] [expr {($y0 + $y1) / 2.0}]]
+  utl::info FLW 944 [format "%s: %.0f um from their driver on %s, get %s midway." [join $names {, }] $length \
+    $net_name $repeater]
   incr repeaters
 }
 
