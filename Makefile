@@ -46,26 +46,28 @@ ci-top:
 # project's own checks on the final netlists. Each step runs even when an earlier one fails, and
 # the target fails at the end if any did.
 SLICE_FINAL = build/orfs/results/asap7/tce_slice/$(SLICE_VARIANT)
-TOP_FINAL = build/linen_tce/results/asap7/linen_tce/$(TOP_VARIANT)_post2
+TOP_FINAL = build/linen_tce/results/asap7/linen_tce/$(TOP_VARIANT)_post3
 
 .PHONY: signoff-build
 
 # The top's ECO routes the block again in full, so it starts from the saved global route and the
-# base variant is not detail-routed on its own. Two rounds of the post-route ECO (eco_post.tcl)
-# follow on the routed database: the first mends hold, slew and port buffers and routes the
-# router's last violations again; the second moves cells off the supply via stacks under the
-# violations that the first left.
+# base variant is not detail-routed on its own. Three rounds of the post-route ECO (eco_post.tcl)
+# follow on the routed database, each on the one before: in run 17 the first mended hold, slew and
+# port buffers and routed the router's last violations again, the second moved cells off the
+# supply via stacks under the violations that the first left, and the third put repeaters on the
+# nets that the second's router had taken on long ways.
 signoff-build:
 	$(MAKE) slice-abstract
 	$(MAKE) top-grt TOP_CORES=$(NUM_CORES)
 	$(MAKE) top-eco TOP_CORES=$(NUM_CORES) TOP_ECO_SOURCE=5_1_grt
 	$(MAKE) top-post-eco TOP_CORES=$(NUM_CORES) TOP_POST_SOURCE=$(TOP_VARIANT)_eco TOP_POST_VARIANT=$(TOP_VARIANT)_post
 	$(MAKE) top-post-eco TOP_CORES=$(NUM_CORES) TOP_POST_SOURCE=$(TOP_VARIANT)_post TOP_POST_VARIANT=$(TOP_VARIANT)_post2
+	$(MAKE) top-post-eco TOP_CORES=$(NUM_CORES) TOP_POST_SOURCE=$(TOP_VARIANT)_post2 TOP_POST_VARIANT=$(TOP_VARIANT)_post3
 
 signoff: signoff-build
 	status=0; \
 	signoff run signoff/tce_slice.toml -j $(NUM_CORES) || status=1; \
-	signoff run signoff/linen_tce.toml -D top_variant=$(TOP_VARIANT)_post2 -j $(NUM_CORES) || status=1; \
+	signoff run signoff/linen_tce.toml -D top_variant=$(TOP_VARIANT)_post3 -j $(NUM_CORES) || status=1; \
 	$(MAKE) scan-flush-slice scan-flush-top || status=1; \
 	$(MAKE) flat-timing || status=1; \
 	$(MAKE) reset-x || status=1; \
