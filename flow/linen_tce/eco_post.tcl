@@ -205,6 +205,69 @@ dict for {net_name iterms} $over {
   incr repeaters
 }
 
+# CLOCK SINKS OVER THE SLEW LIMIT
+# Sign-off holds clock pins to 60 ps of slew at TT. The third round of run linen_tce_17
+# (r17_post3) left 10 pins at up to 63.8 ps there, all on clknet_leaf_215_clk_core: a BUFx24 at
+# (185, 150) um with 26 sinks spread over 33 um of the spine's height, the ten at its far end the
+# gathered-word registers that the second round had moved off the via stacks, 12 to 16 um
+# from it; another leaf BUFx24 (clkbuf_leaf_216) stands among them with 28 sinks on 5.8 fF of wire.
+# Every spine leaf is leveled to one target (clock_branches.tcl), so a sink that moves to another
+# leaf keeps its latency to within the leveling's spread. A clock pin over TOP_POST_CLOCK_SLEW (56
+# ps at SS, the flow's corner, where TT's 60 ps read 63 to 67) moves to the nearest other leaf
+# driver of its clock whose pins are all under that bound, and both leaf nets are routed again.
+set clock_slew [expr {[info exists ::env(TOP_POST_CLOCK_SLEW)] ? $::env(TOP_POST_CLOCK_SLEW) : 56.0}]
+set leaf_drivers {}
+foreach net [$block getNets] {
+  if {![string match clknet_leaf_* [$net getName]]} continue
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} { lappend leaf_drivers $iterm }
+  }
+}
+# The leaf nets' names are plain (clknet_leaf_N_clk_*), so the timer finds them by name.
+proc leaf_slew {net} {
+  set worst 0.0
+  foreach pin [get_pins -of_objects [get_nets [$net getName]] -filter "direction==input"] {
+    set worst [expr {max($worst, [get_property $pin slew_max])}]
+  }
+  return $worst
+}
+set moved_sinks {}
+set sink_nets {}
+foreach pin [get_pins -hierarchical */CLK] {
+  if {[get_property $pin slew_max] <= $clock_slew} continue
+  set iterm [sta::sta_to_db_pin $pin]
+  set old [$iterm getNet]
+  if {![string match clknet_leaf_* [$old getName]]} continue
+  set old_driver ""
+  foreach other [$old getITerms] { if {[$other isOutputSignal]} { set old_driver $other } }
+  lassign [location_of $iterm] x y
+  set best ""
+  set best_distance {}
+  foreach driver $leaf_drivers {
+    if {$driver eq $old_driver} continue
+    lassign [location_of $driver] dx dy
+    set distance [expr {abs($dx - $x) + abs($dy - $y)}]
+    if {$best_distance ne {} && $distance >= $best_distance} continue
+    set best $driver
+    set best_distance $distance
+  }
+  if {$best eq ""} continue
+  set new [$best getNet]
+  if {[leaf_slew $new] > $clock_slew - 6.0} {
+    utl::warn FLW 933 [format "%s at %.1f ps: the nearest other leaf, %s, is near the bound too; left as it is." \
+      [get_full_name $pin] [get_property $pin slew_max] [$new getName]]
+    continue
+  }
+  utl::info FLW 934 [format "%s at %.1f ps of clock slew moves from %s to %s, %.1f um away." [get_full_name $pin] \
+    [get_property $pin slew_max] [$old getName] [$new getName] [expr {double($best_distance) / $dbu}]]
+  $iterm disconnect
+  $iterm connect $new
+  lappend moved_sinks [get_full_name $pin]
+  dict set sink_nets [$old getName] $old
+  dict set sink_nets [$new getName] $new
+}
+utl::info FLW 935 "[llength $moved_sinks] clock pins moved to another leaf."
+
 # HOLD
 # Run linen_tce_17's ECO missed hold at FF in sign-off on 33 endpoints (-13.3 ps at worst), all
 # behind input ports: scan_in[34] into u_dispatch/dis_data[702] SI, and in_data ports into
@@ -322,7 +385,7 @@ foreach window $column_windows {
 utl::info FLW 937 "[llength $column_windows] via-stack windows from the router's report; [llength $column_cells] cells move off them: [join $column_cells {, }]."
 
 utl::info FLW 948 "$port_buffers port buffers, $repeaters slew repeaters and $delays hold delay cells."
-if {![llength $new_cells] && ![llength $column_cells] && !([info exists ::env(TOP_POST_DRC_REPORT)] && [file exists $::env(TOP_POST_DRC_REPORT)])} {
+if {![llength $new_cells] && ![llength $column_cells] && ![llength $moved_sinks] && !([info exists ::env(TOP_POST_DRC_REPORT)] && [file exists $::env(TOP_POST_DRC_REPORT)])} {
   utl::error FLW 949 "Nothing to mend."
 }
 global_connect
@@ -414,6 +477,9 @@ foreach name [concat $new_cells $column_cells] {
       dict set changed [$net getName] $net
     }
   }
+}
+dict for {name net} $sink_nets {
+  dict set changed $name $net
 }
 set from_report 0
 if {[info exists ::env(TOP_POST_DRC_REPORT)] && [file exists $::env(TOP_POST_DRC_REPORT)]} {
