@@ -8,7 +8,7 @@ through four 128-bit bank-group ports, reporting each tile in order. It is built
 `linen_tce`, which we call the spine. Each slice stages its output in two `fakeram_256x64`
 SRAMs, sixteen in all.
 
-| slice, routed after its ECO (run tce_slice_06, 5a9e644; run tce_slice_07 moved one SRAM by 48 nm) | top, routed, wires only (run linen_tce_17's ECO, `r17_eco`, with the flow at 400a908: every spine leaf leveled, the ECO from the global route; 25 router passes, 14 violations left at one place; the slices are drawn as outlines) |
+| slice, routed after its ECO (run tce_slice_06, 5a9e644; run tce_slice_07 moved one SRAM by 48 nm) | top, routed, wires only (run linen_tce_17's ECO and three rounds of the post-route ECO, `r17_post3`, with the flow at 1950cee; no router violation left; the slices are drawn as outlines) |
 |---|---|
 | ![Routed slice](doc/images/tce_slice_routed.png) | ![Routed top](doc/images/linen_tce_routed.png) |
 
@@ -45,8 +45,7 @@ A dash means not measured yet.
 | port registers against the mean arrival | sign-off's bar (45 ps) | 16.4 ps | met: 30.0 ps at SS, sign-off's clocks check (clock slew 40.7 ps); run 16's ECO missed with 47.9 ps | tce_slice_07; top: `r17_eco` whole sign-off run |
 | port budgets | in 450, smem 400, tile 350, tex 320 ps, reg 2 ns | slice's own: 545 ps in, 500 ps out, met | met in sign-off's setup and output checks of `r16_eco` (worst `scan_out[30]` +18.4 ps at SS) and `r17_eco` (setup +5.4 ps); `signoff --early` passes | tce_slice_06, `make ci`; top: `r16_eco` and `r17_eco` whole sign-off runs |
 
-The slice is signed off: its whole sign-off run ends in SIGNOFF PASS (run tce_slice_07; rebuilt from committed files at 3a5ff17 and again at ba0b867, with the same figures). The top
-is not: its latest whole sign-off run (run linen_tce_17's ECO, `r17_eco`) ends in SIGNOFF FAIL with 24 checks passed; open are hold (-13.3 ps at FF), slew (11 pins), routing (14 router violations at one place) and LVS (2 shorts from them), and flat timing fails. The open items are listed in `signoff/pending` and in the section below.
+The slice is signed off: its whole sign-off run ends in SIGNOFF PASS (run tce_slice_07; rebuilt from committed files at 3a5ff17 and again at ba0b867, with the same figures). The top's latest whole sign-off run (run linen_tce_17 after three rounds of the post-route ECO, `r17_post3`, at 7a65fb6) ends in SIGNOFF FAIL with 24 checks passed: on the design slack (setup +5.4 ps, hold +1.2 ps, every mode and corner), electrical, routing, LVS and DRC pass, and the one miss is clock slew at TT on 10 pins of one spine leaf (63.8 ps against 60 ps; the other failures were pending rows that no longer matched, removed at ab05ac0). The fourth round, which moves those pins to another leaf, was started and its results were lost with the machine that ran it; the whole block is being rebuilt from committed files (run linen_tce_18, `runs/linen_tce_18_rebuild.rst`). Flat timing of the whole block, which the sign-off command does not run, still fails (setup into a slice, hold out of the slices at FF, skew across the slice boundary); it is open in `signoff/pending` and in the section below.
 
 ## What is closed and what is open
 
