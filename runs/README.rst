@@ -308,3 +308,43 @@ standard-cell area in um2.
      - 14 (router, after 25 passes, all at one place); 0 in sign-off DRC's sampled windows
      - 118,615 (73%, slices counted as cells)
      - 400a908 (flow), d02653f (run 17)
+   * - linen_tce_17 (post-route ECO, r17_post)
+     - linen_tce
+     - port buffer, 21 repeaters, 119 delay cells on the routed ECO; 253 nets routed again (25 passes); ``signoff --only slack,electrical`` passes on the design
+     - +5.3 (sign-off, every mode)
+     - 0 (sign-off)
+     - +3.1 (sign-off)
+     - 0
+     - 7 (router, all at the via stacks beside slice 5)
+     -
+     - 8014155
+   * - linen_tce_17 (post-route ECO, r17_post2)
+     - linen_tce
+     - 32 cells moved off 7 via-stack windows; 101 nets routed again
+     - -39.5 (flow, routed)
+     -
+     - -1.3 (flow, routed)
+     - 0
+     - 0 (router)
+     -
+     - 7520edf
+   * - linen_tce_17 (post-route ECO, r17_post3)
+     - linen_tce
+     - 6 repeaters, 2 delay cells; 16 nets routed again; whole sign-off (SIGNOFF FAIL, 24 checks pass; on the design only clock slew at TT misses, 10 pins, 63.8 ps)
+     - +5.4 (sign-off, every mode)
+     - 0 (sign-off)
+     - +1.2 (sign-off)
+     - 0
+     - 0 (router and sign-off DRC)
+     -
+     - 1950cee (flow), 7a65fb6 (sign-off)
+   * - linen_tce_17 (post-route ECO, r17_post4)
+     - linen_tce
+     - 10 clock pins moved to another leaf; router's first pass (30 violations); then lost with its machine
+     -
+     -
+     -
+     -
+     -
+     -
+     - ab05ac0
