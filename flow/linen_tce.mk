@@ -132,6 +132,10 @@ TOP_POST_SOURCE ?= $(TOP_ECO_VARIANT)
 TOP_POST_VARIANT ?= $(TOP_POST_SOURCE)_post
 TOP_POST_RESULTS = $(TOP_WORK)/results/asap7/linen_tce/$(TOP_POST_VARIANT)
 TOP_POST_FROM = $(TOP_WORK)/results/asap7/linen_tce/$(TOP_POST_SOURCE)
+# Flat timing's lists of hold endpoints out of the slices (from_slice_hold.tsv of its FF runs),
+# for a round that also mends the hold that only flat timing sees (eco_flat_hold.tcl); empty, the
+# round does not read them.
+TOP_POST_FLAT_HOLD ?=
 
 top-post-eco:
 	mkdir -p $(TOP_POST_RESULTS)
@@ -140,6 +144,7 @@ top-post-eco:
 	cp $(TOP_POST_FROM)/1_2_yosys.v $(TOP_POST_RESULTS)/
 	$(TOP_ORFS) FLOW_VARIANT=$(TOP_POST_VARIANT) TOP_DRT_END_ITER=$(TOP_DRT_END_ITER) \
 	  TOP_POST_DRC_REPORT=$(TOP_WORK)/reports/asap7/linen_tce/$(TOP_POST_SOURCE)/6_eco_drc.rpt \
+	  TOP_POST_FLAT_HOLD='$(TOP_POST_FLAT_HOLD)' \
 	  run RUN_SCRIPT=$(CURDIR)/flow/linen_tce/eco_post.tcl RUN_LOG_NAME_STEM=6_post_eco
 	$(TOP_ORFS) FLOW_VARIANT=$(TOP_POST_VARIANT) do-6_report
 	$(TOP_ORFS) FLOW_VARIANT=$(TOP_POST_VARIANT) run RUN_SCRIPT=$(CURDIR)/flow/linen_tce/vt_swap.tcl RUN_LOG_NAME_STEM=6_vt_swap

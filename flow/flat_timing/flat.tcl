@@ -284,10 +284,16 @@ foreach {name pins} [list into_slice $into from_slice $from] {
     set worst ""
     set negative 0.0
     set registered 0
+    # The endpoints of hold paths out of the slices under 20 ps, with their slack, for the top's
+    # post-route ECO (flow/linen_tce/eco_flat_hold.tcl).
+    set listing [expr {$name eq "from_slice" && $check eq "hold" ? [open $::flat::out/from_slice_hold.tsv w] : ""}]
     foreach end $ends {
       set slack [sta::time_sta_ui [$end slack]]
       if {$worst eq "" || $slack < $worst} { set worst $slack }
       if {$slack < 0} { set negative [expr {$negative + $slack}] }
+      if {$listing ne "" && $slack < 20.0} {
+        puts $listing "[get_full_name [get_property $end endpoint]]\t[format %.1f $slack]"
+      }
       if {![$end is_check]} continue
 
       # SKEW
@@ -304,6 +310,7 @@ foreach {name pins} [list into_slice $into from_slice $from] {
         set ::flat::worst_skew [list $skew [get_full_name $launch] [get_full_name $capture]]
       }
     }
+    if {$listing ne ""} { close $listing }
     ::flat::result ${name}_${check}_paths [llength $ends]
     ::flat::result ${name}_${check}_wns [expr {$worst eq "" ? "-" : [format %.1f $worst]}]
     ::flat::result ${name}_${check}_tns [format %.1f $negative]

@@ -80,7 +80,7 @@ def tcl_list(items):
 def run(options):
     out = Path(options.out or ROOT / "build" / "flat_timing" / f"{options.mode}_{options.corner}").resolve()
     out.mkdir(parents=True, exist_ok=True)
-    for stale in ("summary.tsv", "result.tsv", "paths.rpt", "annotation.rpt", "unannotated.txt", "check_setup.rpt"):
+    for stale in ("summary.tsv", "result.tsv", "paths.rpt", "annotation.rpt", "unannotated.txt", "check_setup.rpt", "from_slice_hold.tsv"):
         (out / stale).unlink(missing_ok=True)
     label = f"{options.mode} {options.corner}"
 

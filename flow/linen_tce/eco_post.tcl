@@ -1,3 +1,4 @@
+set ::post_script_dir [file dirname [file normalize [info script]]]
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 6_post_source.odb 6_post_source.sdc
 set_dont_use $::env(DONT_USE_CELLS)
@@ -319,6 +320,9 @@ for {set round 0} {$round < $hold_cells} {incr round} {
 }
 foreach miss [hold_misses $hold_margin] {
   utl::warn FLW 947 [format "Hold left at %.1f ps on %s." [lindex $miss 1] [lindex $miss 0]]
+}
+if {[info exists ::env(TOP_POST_FLAT_HOLD)] && [string trim $::env(TOP_POST_FLAT_HOLD)] ne ""} {
+  source [file join $::post_script_dir eco_flat_hold.tcl]
 }
 # ROUTING VIOLATIONS ON SUPPLY VIA STACKS
 # The routers of runs linen_tce_15, 16 and 17 ended with their last violations beside slice 5's
