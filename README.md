@@ -28,8 +28,8 @@ A dash means not measured yet.
 
 | target | specification | tce_slice | linen_tce | run, commit |
 |---|---|---|---|---|
-| clk_core at SS, setup WNS (5% OCV, 27 ps uncertainty) | 909 ps | +14.6 ps, sign-off, routed, every mode | met by the top alone: +5.4 ps, whole sign-off run of run 17's ECO, every mode (+5.1 ps in run 16's ECO); flat timing of the same database misses by 15.4 ps (func, SS, `scan_in[28]` into slice 7) | slice: tce_slice_07 at 14b2a28, again at ba0b867; top: `r17_eco` (flow at 400a908, run linen_tce_17 at d02653f), `signoff run` at 7f29a8f, `make flat-timing` at a9d5e26 |
-| hold at FF (8 ps uncertainty) | met | +6.1 ps, sign-off | missed: -13.3 ps at FF (33 endpoints), -11.0 ps at TT, -5.3 ps at SS, whole sign-off run, input ports into `u_dispatch` and `u_ingress`; flat timing -24.7 ps, out of the slices -24.7 ps | same |
+| clk_core at SS, setup WNS (5% OCV, 27 ps uncertainty) | 909 ps | +14.6 ps, sign-off, routed, every mode | met by the top alone: +5.4 ps, whole sign-off run of `r17_post3`, every mode (the same in run 17's ECO); flat timing of the same database misses by 20.7 ps (func, SS, `scan_in[28]` into slice 7, through the post-route ECO's repeater) | slice: tce_slice_07 at 14b2a28, again at ba0b867; top: `r17_post3` (run linen_tce_17's ECO and three post-route rounds, flow at 1950cee), `signoff run` at 7a65fb6, `make flat-timing` at 7a65fb6 |
+| hold at FF (8 ps uncertainty) | met | +6.1 ps, sign-off | met by the top alone: +1.2 ps, whole sign-off run of `r17_post3`, every mode and corner (run 17's ECO missed with -13.3 ps at FF); flat timing -14.3 ps at FF (TNS -845.9 ps), all of it out of the slices | same |
 | zero-run pointer loop | one cycle | met (setup passes at sign-off); +96.8 ps when placed | | tce_slice_06; `make slice-timing` at 889dc63 |
 | throughput, `FIGURE cycles_per_block` | top 2.0, slice 16 | 16.0 | 2.000 | `signoff run --only bench` at 79e67c4, slice in tce_slice_07 |
 | mixed stream (one 64-token zero-run block in 16) | reported | | 3.87 | `signoff run --only bench` at 79e67c4 |
@@ -41,7 +41,7 @@ A dash means not measured yet.
 | top channels | at most 12 um, five a side | | 11.71 to 11.92 um | `make top-place` at 0478619 |
 | routing layers | slice M6, top M7 | M6 | M7 | flow settings, `flow/check_settings.py` |
 | static IR drop | 3% a rail (1% slice, 2% top) | 0.37% (VDD), 0.36% (VSS), sign-off | 1.58%, sign-off, M7 every 5.12 um and 2.0 um M9 straps | tce_slice_06, same in tce_slice_07; top: `r17_eco` whole sign-off run |
-| registers on both sides of a slice boundary | within 20 ps | 472 boundary registers within 20.2 ps at SS (229.8 to 250.0 ps) | missed: 89.1 ps at SS and 67.1 ps at FF at the worst pair in flat timing (slice 0's realigner into `g_ports[0]`, a register with a clock sink buffer from the ECO), every mode; slices 3.9 ps ahead of the spine's mean at SS (591.5 against 595.4 ps); run 16's ECO: 73.2 ps | `r17_eco`, `make flat-timing`; slice views at ba0b867 |
+| registers on both sides of a slice boundary | within 20 ps | 472 boundary registers within 20.2 ps at SS (229.8 to 250.0 ps) | missed: 89.2 ps at SS and 67.1 ps at FF at the worst pair in flat timing of `r17_post3` (slice 0's realigner into `g_ports[0]`, a register with a clock sink buffer from the ECO), every mode; slices 4.0 ps ahead of the spine's mean at SS (591.7 against 595.7 ps); run 17's ECO 89.1 ps, run 16's 73.2 ps | `r17_post3`, `make flat-timing` at 7a65fb6; slice views at ba0b867 |
 | port registers against the mean arrival | sign-off's bar (45 ps) | 16.4 ps | met: 30.0 ps at SS, sign-off's clocks check (clock slew 40.7 ps); run 16's ECO missed with 47.9 ps | tce_slice_07; top: `r17_eco` whole sign-off run |
 | port budgets | in 450, smem 400, tile 350, tex 320 ps, reg 2 ns | slice's own: 545 ps in, 500 ps out, met | met in sign-off's setup and output checks of `r16_eco` (worst `scan_out[30]` +18.4 ps at SS) and `r17_eco` (setup +5.4 ps); `signoff --early` passes | tce_slice_06, `make ci`; top: `r16_eco` and `r17_eco` whole sign-off runs |
 
