@@ -3,9 +3,30 @@ Run linen_tce_18: the whole block rebuilt from committed files
 
 Variant ``r18``. The build folder of run 17 and its post-route rounds was lost with its machine,
 before the fourth round (``r17_post4``) had finished. This run rebuilds both levels on a new
-machine from commit 8b69753 with ``make signoff-build TOP_VARIANT=r18``, which now pins run 17's
-thread counts and router bound for each top stage (placement at 3 threads, the ECO's full route
-at 10, the post-route rounds at 8, 25 router passes), after ``make slice-abstract`` at the
-slice's fixed 8 threads.
+machine (15 cores, 47 GB) from committed files: the slice at 8b69753, the top from f10c4b0 on
+(the commits between touch neither the slice's nor the top's flow up to the post-route ECO,
+whose new flat-timing step stays off unless ``TOP_POST_FLAT_HOLD`` is given). The stages are
+those of ``make signoff-build``, with run 17's thread counts and router bound (the top's
+placement at 3 threads, the ECO's full route at 10, the post-route rounds at 8, 25 router
+passes), each started by hand.
+
+Slice
+-----
+
+``make slice-abstract`` (fixed at 8 threads) took 78 minutes to the views: the base variant's
+router ended with 1 violation after 64 passes, and its ECO moved the upper SRAM and routed clean,
+as in run tce_slice_07. The views give the same clock arrivals as that run: mean 234.7 ps at SS,
+148.6 ps at FF and 179.5 ps at TT; the 472 boundary registers at 229.8 to 250.0 ps at SS (mean
+237.8 ps). ``signoff run signoff/tce_slice.toml -j 6 --record`` on it: SIGNOFF PASS, 28 checks
+passed, setup +14.6 ps, hold +6.1 ps, power 25.59 mW, wire length 211,700 um; every recorded
+figure is the same as run tce_slice_07's, so ``runs/signoff.csv`` did not change.
+
+A second ``make slice-abstract`` (the first step of ``make signoff-build``) started the slice's
+ECO again, since its step is a flow ``run`` that make does not see as done; it was stopped in its
+router's first pass and the top started by hand from the finished slice. Its log
+``6_eco.log`` was overwritten by the stopped run.
+
+Top
+---
 
 Figures are added here as each stage ends.
