@@ -278,6 +278,8 @@ foreach slice $::flat::slices {
 ::flat::result boundary_pins [expr {[llength $into] + [llength $from]}]
 
 set ::flat::worst_skew {0 - -}
+# Each register pair across a slice boundary over the skew limit, once, in boundary_skew.tsv.
+set ::flat::skewed {}
 foreach {name pins} [list into_slice $into from_slice $from] {
   foreach {check delay} {setup max hold min} {
     set ends [find_timing_paths -through $pins -path_delay $delay -group_path_count 1000000 -endpoint_path_count 1]
@@ -309,6 +311,9 @@ foreach {name pins} [list into_slice $into from_slice $from] {
       if {abs($skew) > abs([lindex $::flat::worst_skew 0])} {
         set ::flat::worst_skew [list $skew [get_full_name $launch] [get_full_name $capture]]
       }
+      if {abs($skew) > $::env(FLAT_SKEW_LIMIT)} {
+        dict set ::flat::skewed "[get_full_name $launch]\t[get_full_name $capture]" $skew
+      }
     }
     if {$listing ne ""} { close $listing }
     ::flat::result ${name}_${check}_paths [llength $ends]
@@ -317,6 +322,12 @@ foreach {name pins} [list into_slice $into from_slice $from] {
     ::flat::result ${name}_${check}_register_pairs $registered
   }
 }
+set listing [open $::flat::out/boundary_skew.tsv w]
+dict for {pair skew} $::flat::skewed {
+  puts $listing "$pair\t[format %.1f $skew]"
+}
+close $listing
+::flat::result boundary_skew_pairs_over [dict size $::flat::skewed]
 lassign $::flat::worst_skew skew launch capture
 ::flat::result boundary_skew [format %.1f $skew]
 ::flat::result boundary_skew_launch $launch

@@ -80,7 +80,8 @@ def tcl_list(items):
 def run(options):
     out = Path(options.out or ROOT / "build" / "flat_timing" / f"{options.mode}_{options.corner}").resolve()
     out.mkdir(parents=True, exist_ok=True)
-    for stale in ("summary.tsv", "result.tsv", "paths.rpt", "annotation.rpt", "unannotated.txt", "check_setup.rpt", "from_slice_hold.tsv"):
+    for stale in ("summary.tsv", "result.tsv", "paths.rpt", "annotation.rpt", "unannotated.txt", "check_setup.rpt", "from_slice_hold.tsv",
+                  "boundary_skew.tsv"):
         (out / stale).unlink(missing_ok=True)
     label = f"{options.mode} {options.corner}"
 
@@ -117,7 +118,8 @@ def run(options):
                        FLAT_SLICE_NETLIST=str(Path(options.slice_netlist).resolve()),
                        FLAT_TOP_SPEF="" if options.no_spef else str(Path(options.top_spef).resolve()),
                        FLAT_SLICE_SPEF="" if options.no_spef else str(Path(options.slice_spef).resolve()),
-                       FLAT_DROP_SPEF=tcl_list(options.drop_spef), FLAT_CLOCK_DELAY=tcl_list(delays))
+                       FLAT_DROP_SPEF=tcl_list(options.drop_spef), FLAT_CLOCK_DELAY=tcl_list(delays),
+                       FLAT_SKEW_LIMIT=str(options.skew_limit))
 
     command = ["sta", "-no_init", "-no_splash", "-threads", str(options.threads), "-exit", str(HERE / "flat.tcl")]
     print(f"flat_timing: {label} started, log in {out / 'sta.log'}", flush=True)
