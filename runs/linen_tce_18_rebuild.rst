@@ -29,4 +29,23 @@ router's first pass and the top started by hand from the finished slice. Its log
 Top
 ---
 
-Figures are added here as each stage ends.
+``make top-grt TOP_VARIANT=r18 TOP_CORES=3`` took 88 minutes from synthesis (01:13 to 02:41
+UTC). Every figure of the clock tree and the global route that run 17 recorded came out the same
+(logs ``4_1_cts`` and ``5_1_grt``):
+
+==================================  ===================================================
+stage                               run linen_tce_18, the same in run linen_tce_17
+==================================  ===================================================
+spine leaves before leveling        328 (195 clock boundary registers) at 551.2 to
+                                    611.3 ps, median 584.5 ps; target 611.3 ps
+leaf leveling                       580 stages in 5 rounds; leaves -9.5 to +8.0 ps
+                                    before the target, 18 of 328 more than 8 ps after
+slices' spine boundary registers    601.1 to 632.4 ps at SS
+global route                        1,183,453 um
+before repair (GR RC)               setup -79.40 ps (TNS -907.90 ps), hold -27.50 ps
+after repair (GR RC)                setup -26.33 ps (TNS -59.81 ps), hold -11.83 ps
+                                    (RSZ-0064, 8 hold buffers)
+==================================  ===================================================
+
+The ECO (``make top-eco TOP_VARIANT=r18 TOP_CORES=10 TOP_ECO_SOURCE=5_1_grt
+TOP_DRT_END_ITER=25``) started at 02:41.
