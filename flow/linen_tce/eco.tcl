@@ -191,31 +191,6 @@ set_clock_uncertainty -hold [expr {$clock_hold_uncertainty + $slice_hold_gap}] $
 utl::info FLW 979 [format "%d registers capture from %d slice outputs; their hold uncertainty is %.1f ps during the repair." \
   [llength $slice_capture_pins] [llength $slice_outputs] [expr {$clock_hold_uncertainty + $slice_hold_gap}]]
 
-# HOLD FROM THE INPUT PORTS
-# Routing takes hold away from the paths that start at input ports: run linen_tce_16's ECO met
-# hold on its global route and its routed database missed by up to 17.8 ps at FF on in_data ports
-# into u_ingress and by 8.3 ps on scan_in[34]; run linen_tce_17's ECO, at +3.4 ps on its global
-# route, missed by 18.5 ps on scan_in[34] into u_dispatch/dis_data[702] SI and by 16.7 ps on
-# in_data[183] into u_ingress/beat_data[183] (the flow's routed timing). The registers that capture
-# from an input port (clocks left out) get TOP_ECO_PORT_HOLD_GAP (20 ps) more hold uncertainty
-# during the repair, and the constraints lose it again before they are written. Not yet run.
-set port_hold_gap [expr {[info exists ::env(TOP_ECO_PORT_HOLD_GAP)] ? $::env(TOP_ECO_PORT_HOLD_GAP) : 20.0}]
-set data_inputs {}
-foreach port [all_inputs] {
-  if {[lsearch -exact {clk_core clk_reg} [get_full_name $port]] < 0} { lappend data_inputs $port }
-}
-set port_capture_pins {}
-foreach cell [get_fanout -from $data_inputs -flat -only_cells -endpoints_only] {
-  set clock_pin [get_pins -quiet [get_full_name $cell]/CLK]
-  if {[llength $clock_pin]} { lappend port_capture_pins $clock_pin }
-}
-if {![llength $port_capture_pins]} {
-  utl::error FLW 955 "No top register captures from an input port."
-}
-set_clock_uncertainty -hold [expr {$clock_hold_uncertainty + $port_hold_gap}] $port_capture_pins
-utl::info FLW 956 [format "%d registers capture from %d input ports; their hold uncertainty is %.1f ps during the repair." \
-  [llength $port_capture_pins] [llength $data_inputs] [expr {$clock_hold_uncertainty + $port_hold_gap}]]
-
 # REPAIR ON GLOBAL-ROUTE PARASITICS
 # At global route, one hold endpoint at a gathered register and two slew pins in the crossbar were
 # left after the last incremental route (run linen_tce_10). Slew is repaired with scan_mode free,
@@ -327,7 +302,6 @@ report_check_types -max_slew -max_capacitance -violators
 report_worst_slack -max
 report_worst_slack -min
 unset_clock_uncertainty -hold $slice_capture_pins
-unset_clock_uncertainty -hold $port_capture_pins
 report_worst_slack -min
 
 # PLACEMENT
