@@ -147,8 +147,9 @@ What this run decided
 Leveling every leaf met the port skew bar and cut the sign-off hold misses from 20 endpoints at
 -21.1 ps to 33 at -13.3 ps, and the ECO's fanout bound removed the 142-load scan-enable net's 94
 slew pins. It did not close the top: the input-port hold paths lose 17 to 19 ps between global
-route and routing in both ECOs, which the ECO now answers with 20 ps more hold uncertainty on
-the registers that capture from input ports (committed, not yet run); the routing hotspot at
+route and routing in both ECOs, which an ECO change answered with 20 ps more hold uncertainty on
+the registers that capture from input ports (a9d5e26; taken out after its first run, in run 18,
+stalled the hold repair; the post-route rounds mend this hold instead); the routing hotspot at
 (187.4, 137.8) um needs the grid's via stack there moved or a keep-out; and flat timing across the
 slice boundary (skew, hold out of the slices) is worse, with the ECO's clock sink buffer on a
 boundary register as one seen cause.

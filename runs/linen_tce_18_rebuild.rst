@@ -47,5 +47,22 @@ after repair (GR RC)                setup -26.33 ps (TNS -59.81 ps), hold -11.83
                                     (RSZ-0064, 8 hold buffers)
 ==================================  ===================================================
 
-The ECO (``make top-eco TOP_VARIANT=r18 TOP_CORES=10 TOP_ECO_SOURCE=5_1_grt
-TOP_DRT_END_ITER=25``) started at 02:41.
+ECO, first try (stopped)
+------------------------
+
+``make top-eco TOP_VARIANT=r18 TOP_CORES=10 TOP_ECO_SOURCE=5_1_grt TOP_DRT_END_ITER=25`` at
+02:41, with the ECO stage as committed since a9d5e26, which run 17's ECO (at 400a908) did not
+have: the registers that capture from an input port took 20 ps more hold uncertainty during the
+repair. The port list took in every data input but the clocks, scan enable and reset among them,
+so 7,986 registers took 28 ps (FLW-0956), more than 1,000 scan inputs got a buffer of their own
+(FLW-0953, message limit reached), and the hold repair found 2,251 endpoints (RSZ-0046). It
+stayed at -16.1 ps on ``g_ports[0].u_port/word_data[127]`` from its 10th round to its 310th,
+with TNS going from -5,628 to -2,781 ps at about 7 ps a round, slower each round; it was stopped
+48 minutes in. The change is taken out again (the stage is then 400a908's), since the post-route
+rounds mend the input-port hold that it was meant for (run 17: 119 delay cells in the first round,
+sign-off hold +1.2 ps after the third).
+
+ECO
+---
+
+The same command again at 03:30, with the ECO stage of 400a908.

@@ -131,8 +131,10 @@ Open:
   now passes (30.0 ps against 45.45 ps), setup +5.4 ps, hold -13.3 ps at FF on 33 endpoints (input
   ports: `scan_in[34]`, `in_data` into `u_ingress`), 11 slew pins, 2 LVS shorts at the routing
   hotspot, DRC clean, IR drop 1.58%. Flat timing fails in every mode: setup -15.4 ps, hold
-  -24.7 ps at FF, 89.1 ps of boundary skew (`runs/linen_tce_17.rst`). The ECO now also gives the
-  registers that capture from input ports 20 ps more hold uncertainty (committed, not yet run).
+  -24.7 ps at FF, 89.1 ps of boundary skew (`runs/linen_tce_17.rst`). An ECO change that gave the
+  registers behind input ports 20 ps more hold uncertainty (a9d5e26) was first run in run 18,
+  stalled its hold repair and was taken out again (`runs/linen_tce_18_rebuild.rst`); the
+  post-route rounds mend that hold instead.
 - The previous whole sign-off run of the top, on the ECO variant of run
   linen_tce_10 (`signoff run signoff/linen_tce.toml -D top_variant=r10_eco --record`, at
   ba730c1), ends in SIGNOFF FAIL: 25 checks pass and four fail. Passed: lock, size, design, bench,
