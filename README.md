@@ -57,7 +57,7 @@ Closed:
   violation, at an SRAM pin, went when the ECO moved the upper SRAM one M4 pitch up.
 - Both levels pass `signoff run --only lock,design,bench,coverage,mutants` with every throughput
   figure printed, the top at 79e67c4, and coverage is in CI. `make ci` runs this and the flow
-  checks from a clean clone with an empty HOME: green in 13.1 minutes at 99cc47a (11.9 at 07120f0, 11.2 at 1158d4c, 12.5 at be76c3b, 12.8 at 73c9f33, 13.0 at 25d1ef7, 14.6 at cab3049; 12 to 23 minutes
+  checks from a clean clone with an empty HOME: green in 12 minutes at af777dc, on a new machine with nothing but PATH in the environment (13.1 at 99cc47a, 11.9 at 07120f0, 11.2 at 1158d4c, 12.5 at be76c3b, 12.8 at 73c9f33, 13.0 at 25d1ef7, 14.6 at cab3049; 12 to 23 minutes
   at earlier commits).
 - The four-state reset simulation (`make reset-x`) finds no unknown control output at either level.
 - The scan shift check passes every chain: the slice's four on its sign-off netlist of run
@@ -78,9 +78,27 @@ Closed:
 
 Open:
 
-- The top is routed and has its GDS, but is not signed off. Its latest state is run linen_tce_17's
-  ECO (`r17_eco`, further below, and `signoff/pending`; routed report excerpt in
-  `runs/linen_tce_17_routed.txt`). The runs before it, in order: run linen_tce_15 (`r15` at ba0b867,
+- The top is routed and has its GDS, but is not signed off. Its latest signed-off state is run
+  linen_tce_17 after three rounds of the post-route ECO (`make top-post-eco`,
+  `flow/linen_tce/eco_post.tcl`; `r17_post3`, `runs/linen_tce_17_post.rst`): port buffers,
+  midway repeaters on long wires, hold delay cells and cells moved off the supply via stacks on
+  the routed database, with only the touched nets routed again. Its whole sign-off run misses
+  only clock slew at TT on 10 pins of one leaf (63.8 ps against 60 ps; `signoff/pending`). The
+  fourth round, which moves such clock pins to another leaf, had not finished when the machine
+  that ran it was shut down, and its results were lost with the build folder. Run linen_tce_18
+  rebuilds the block from committed files on a new machine (`runs/linen_tce_18_rebuild.rst`): the
+  slice signs off again with run tce_slice_07's figures, and the top's clock tree, global route
+  and ECO repair repeat run 17's figures exactly; its ECO's full reroute and the four post-route
+  rounds are the next steps, then the whole sign-off and flat timing of `r18_post4`.
+- Flat timing of the whole block fails (`signoff/pending`, row flat_timing). The post-route ECO
+  has an optional step that gives the spine endpoints that flat timing lists under 3 ps of hold out
+  of the slices delay cells (`TOP_POST_FLAT_HOLD`, `flow/linen_tce/eco_flat_hold.tcl`), and
+  flat timing now lists those endpoints and every register pair across a slice boundary over
+  20 ps; neither has been run on a routed database yet. The setup miss into slice 7's scan input
+  and the boundary skew (89.2 ps at the worst pair, a register behind a clock sink buffer of the
+  ECO) have no fix yet.
+- Run linen_tce_17's ECO (`r17_eco`, further below; routed report excerpt in
+  `runs/linen_tce_17_routed.txt`) came before the post-route rounds. The runs before it, in order: run linen_tce_15 (`r15` at ba0b867,
   the leveled clock tree, M7 every 5.12 um and 2.0 um M9 straps) was detail-routed in 40 passes
   (`TOP_DRT_END_ITER=40`, about three hours on twelve threads) and left 183 violations at the east
   mouths of bank groups 1 and 2. Its whole sign-off run
