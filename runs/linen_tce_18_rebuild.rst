@@ -65,4 +65,14 @@ sign-off hold +1.2 ps after the third).
 ECO
 ---
 
-The same command again at 03:30, with the ECO stage of 400a908.
+The same command again at 03:30, with the ECO stage of 400a908. Its repair repeated run 17's
+ECO figure for figure (log ``6_eco``): 1,097 buffers in 563 nets for slew and fanout, 11 hold
+buffers, 21 buffers in 201 nets in the last slew round, setup +15.70 ps and hold +3.41 ps on
+global-route parasitics, 1,474 new or resized cells padded. The full reroute (log
+``6_eco_route``, 10 threads) started at about 03:55, and its violations after each of the 25
+passes were run 17's: 15,848, 4,310, 3,971, 565, 267, 159, 92, 70, 66, 66, 60, 54, 63, 57, 57,
+44, 44, 61, 31, 31, 31, then 14 in the last four, at 05:04. Its final report, LVT swap, GDS and
+the four post-route rounds (``make top-post-eco`` with ``TOP_CORES=8 TOP_DRT_END_ITER=25``,
+``r18_post`` to ``r18_post4``) were still to run when this record was written; since every stage
+so far has repeated run 17, ``r18_eco`` is expected to be ``r17_eco`` again, which is not yet
+shown past routing.
