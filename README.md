@@ -24,7 +24,7 @@ review of the plan is in `doc/design_review.rst`.
 ## Targets and results
 
 Figures come from the run and commit named beside them; `runs/README.rst` has the table of runs.
-A dash means not measured yet.
+A dash means not measured yet. The top's rows that cite `r17_eco` (SLVT share, utilization, IR drop, port registers, port budgets) hold that run's figures: the whole sign-off run of `r17_post3` passed its IR, port-skew and output checks, but its own figures for them were lost with its build folder and are not restated here, and SLVT share and utilization were not measured on it.
 
 | target | specification | tce_slice | linen_tce | run, commit |
 |---|---|---|---|---|
