@@ -71,8 +71,11 @@ buffers, 21 buffers in 201 nets in the last slew round, setup +15.70 ps and hold
 global-route parasitics, 1,474 new or resized cells padded. The full reroute (log
 ``6_eco_route``, 10 threads) started at about 03:55, and its violations after each of the 25
 passes were run 17's: 15,848, 4,310, 3,971, 565, 267, 159, 92, 70, 66, 66, 60, 54, 63, 57, 57,
-44, 44, 61, 31, 31, 31, then 14 in the last four, at 05:04. Its final report, LVT swap, GDS and
-the four post-route rounds (``make top-post-eco`` with ``TOP_CORES=8 TOP_DRT_END_ITER=25``,
-``r18_post`` to ``r18_post4``) were still to run when this record was written; since every stage
-so far has repeated run 17, ``r18_eco`` is expected to be ``r17_eco`` again, which is not yet
-shown past routing.
+44, 44, 61, 31, 31, 31, then 14 in the last four, at 05:04. The final report, LVT swap (85
+drivers, and 274 cells on setup paths), GDS and routed report followed by 05:18; the flow's routed
+timing (log ``6_timing``) is run 17's ECO's: setup +5.4 ps at SS, hold -11.8 ps at SS and -18.5
+ps at FF (TNS -320.6 ps). So ``r18_eco`` repeats ``r17_eco`` to the routed report. The four
+post-route rounds (``make top-post-eco`` with ``TOP_CORES=8 TOP_DRT_END_ITER=25``, ``r18_post``
+to ``r18_post4``) and the whole sign-off were not run: the first round was stopped as it started,
+at the end of the session. The routed picture of ``r18_eco`` was not committed; the README keeps
+``r17_post3``'s.
