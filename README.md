@@ -88,8 +88,9 @@ Open:
   that ran it was shut down, and its results were lost with the build folder. Run linen_tce_18
   rebuilds the block from committed files on a new machine (`runs/linen_tce_18_rebuild.rst`): the
   slice signs off again with run tce_slice_07's figures, and the top's clock tree, global route
-  and ECO repair repeat run 17's figures exactly; its ECO's full reroute and the four post-route
-  rounds are the next steps, then the whole sign-off and flat timing of `r18_post4`.
+  and ECO (`r18_eco`) repeat run 17's figures exactly, to its routed report (setup +5.4 ps, hold
+  -18.5 ps at FF, 14 router violations); the four post-route rounds are the next steps, then the
+  whole sign-off and flat timing of `r18_post4`.
 - Flat timing of the whole block fails (`signoff/pending`, row flat_timing). The post-route ECO
   has an optional step that gives the spine endpoints that flat timing lists under 3 ps of hold out
   of the slices delay cells (`TOP_POST_FLAT_HOLD`, `flow/linen_tce/eco_flat_hold.tcl`), and
