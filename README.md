@@ -57,7 +57,7 @@ Closed:
   violation, at an SRAM pin, went when the ECO moved the upper SRAM one M4 pitch up.
 - Both levels pass `signoff run --only lock,design,bench,coverage,mutants` with every throughput
   figure printed, the top at 79e67c4, and coverage is in CI. `make ci` runs this and the flow
-  checks from a clean clone with an empty HOME: green in 12 minutes at af777dc, on a new machine with nothing but PATH in the environment (13.1 at 99cc47a, 11.9 at 07120f0, 11.2 at 1158d4c, 12.5 at be76c3b, 12.8 at 73c9f33, 13.0 at 25d1ef7, 14.6 at cab3049; 12 to 23 minutes
+  checks from a clean clone with an empty HOME: green in 14 minutes at 8fba6c9 and 12 at af777dc, on a new machine with nothing but PATH in the environment (13.1 at 99cc47a, 11.9 at 07120f0, 11.2 at 1158d4c, 12.5 at be76c3b, 12.8 at 73c9f33, 13.0 at 25d1ef7, 14.6 at cab3049; 12 to 23 minutes
   at earlier commits).
 - The four-state reset simulation (`make reset-x`) finds no unknown control output at either level.
 - The scan shift check passes every chain: the slice's four on its sign-off netlist of run
