@@ -1,7 +1,7 @@
 # Top level: the spine, with eight copies of the hardened slice.
 kind = "block"
 kit = "asap7"
-cells = 34000                  # ceiling: twice the estimate of 17,000 cells in the top itself
+cells = 30000                  # planned size of the spine, corrected to the first synthesis (29,741 cells)
 
 [limits]
 ir_drop_pct = 2.0              # the top grid's share of the 3% static drop on each rail
@@ -80,3 +80,8 @@ load_ff = 5.0
 [[goal]]
 figure = "bench_cycles_per_block"
 max = 2.0                      # 2:1 bit-plane blocks at steady state
+
+# OUTLINE
+[[goal]]
+figure = "die_area_um2"
+max = 163000.0                 # two slice columns and the 70 um spine, four slice rows and five 11.8 um channels (305.7 x 531.9 um)

@@ -1,7 +1,7 @@
 # Decode slice, hardened once and placed eight times.
 kind = "block"
 kit = "asap7"
-cells = 44000                  # ceiling: twice the estimate of 22,000 cells
+cells = 42000                  # planned size, corrected to the first synthesis (41,753 cells)
 
 [limits]
 ir_drop_pct = 1.0              # the slice's share of the 3% static drop on each rail
@@ -30,3 +30,8 @@ uncertainty_ns = [0.008, 0.027]
 [[goal]]
 figure = "bench_cycles_per_block"
 max = 16.0                     # 2:1 bit-plane blocks, one slice alone
+
+# OUTLINE
+[[goal]]
+figure = "die_area_um2"
+max = 14000.0                  # cells and SRAMs at 48% on the core, and four rows of margin (117.8 x 118.3 um)
