@@ -131,25 +131,73 @@ report_check_types -max_slew -max_capacitance -violators
 global_route -start_incremental -allow_congestion
 
 # CLOCK SINKS ON LONG LEAF WIRES
-# Run linen_tce_10 left one register 62 um from its leaf buffer, its clock pin at 67 ps of slew at TT
-# against 60. A sink over 50 ps at the slow corner gets its own buffer beside it.
-# With global-route parasitics the resizer legalizes each buffer that it inserts, and the legalizer
-# stops with a floating point exception (in pointOffMacro) unless its grid is built: check_placement
-# builds it.
-check_placement
-set sink_buffers 0
+# Sign-off holds clock pins to 60 ps of slew at TT. Cells move after the tree is built (repair
+# and legalization at the tree and at global route), so a few registers end far from their leaf
+# buffer. Until run linen_tce_18 such a sink over 50 ps at SS got a buffer of its own here, which
+# made it a leaf of its own, later than the rest: g_ports[0].u_port/word_data[58] at 78.1 ps got
+# clock_sink_buffer_1 in run 17's ECO and then clocked 89.2 ps after the slice register that
+# launches into it (flat timing of r17_post3), against the 20 ps budget across a slice boundary.
+# The data repair never touches the clock nets now. Instead, as the post-route rounds of run 17
+# did on the routed database, a clock pin over TOP_ECO_CLOCK_SLEW (50 ps at SS on global-route
+# parasitics; the routed SPEF of r17_post3 read TT about 7% over SS) moves to the nearest other
+# leaf driver of its clock whose pins are all at least 6 ps under that bound. Every spine leaf is
+# leveled to one target (clock_branches.tcl), so a moved sink keeps its latency within the
+# leveling's spread. With the full reroute both leaf nets are routed again with the rest.
+set clock_slew [expr {[info exists ::env(TOP_ECO_CLOCK_SLEW)] ? $::env(TOP_ECO_CLOCK_SLEW) : 50.0}]
+set leaf_drivers {}
+foreach net [$block getNets] {
+  if {![string match clknet_leaf_* [$net getName]]} continue
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} { lappend leaf_drivers $iterm }
+  }
+}
+if {![llength $leaf_drivers]} {
+  utl::error FLW 931 "No clock leaf driver found."
+}
+proc leaf_slew {net} {
+  set worst 0.0
+  foreach pin [get_pins -of_objects [get_nets [$net getName]] -filter "direction==input"] {
+    set worst [expr {max($worst, [get_property $pin slew_max])}]
+  }
+  return $worst
+}
+set moved_sinks 0
 foreach pin [get_pins -hierarchical */CLK] {
   set slew [get_property $pin slew_max]
-  if {$slew <= 50.0} continue
-  set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
-  set origin [$inst getLocation]
-  set name clock_sink_buffer_$sink_buffers
-  insert_buffer -buffer_cell BUFx4_ASAP7_75t_R -net [get_full_name [get_nets -of_objects $pin]] \
-    -load_pins [list $pin] -buffer_name $name -net_name ${name}_net \
-    -location [list [ord::dbu_to_microns [lindex $origin 0]] [ord::dbu_to_microns [lindex $origin 1]]]
-  utl::info FLW 998 "[get_full_name $pin] at [format %.1f $slew] ps gets $name."
-  incr sink_buffers
+  if {$slew <= $clock_slew} continue
+  set iterm [sta::sta_to_db_pin $pin]
+  set old [$iterm getNet]
+  if {![string match clknet_leaf_* [$old getName]]} {
+    utl::warn FLW 932 [format "%s at %.1f ps of clock slew is not on a leaf net (%s); left as it is." \
+      [get_full_name $pin] $slew [$old getName]]
+    continue
+  }
+  set old_driver ""
+  foreach other [$old getITerms] { if {[$other isOutputSignal]} { set old_driver $other } }
+  lassign [[$iterm getInst] getLocation] x y
+  set best ""
+  set best_distance {}
+  foreach driver $leaf_drivers {
+    if {$driver eq $old_driver} continue
+    lassign [[$driver getInst] getLocation] dx dy
+    set distance [expr {abs($dx - $x) + abs($dy - $y)}]
+    if {$best_distance ne {} && $distance >= $best_distance} continue
+    set best $driver
+    set best_distance $distance
+  }
+  set new [$best getNet]
+  if {[leaf_slew $new] > $clock_slew - 6.0} {
+    utl::warn FLW 933 [format "%s at %.1f ps: the nearest other leaf, %s, is near the bound too; left as it is." \
+      [get_full_name $pin] $slew [$new getName]]
+    continue
+  }
+  utl::info FLW 998 [format "%s at %.1f ps of clock slew moves from %s to %s, %.1f um away." [get_full_name $pin] \
+    $slew [$old getName] [$new getName] [expr {double($best_distance) / [$block getDbUnitsPerMicron]}]]
+  $iterm disconnect
+  $iterm connect $new
+  incr moved_sinks
 }
+utl::info FLW 934 "$moved_sinks clock pins moved to another leaf."
 estimate_parasitics -global_routing
 
 # HOLD OUT OF THE SLICES
@@ -261,14 +309,22 @@ repair_timing_helper -hold
 unset_case_analysis [get_ports scan_mode]
 repair_design -slew_margin 35 -cap_margin 15
 set_case_analysis 0 [get_ports scan_mode]
-# LONG WIRES OVER THE SLEW LIMIT
+# LONG WIRES NEAR THE SLEW LIMIT
 # Two crossbar nets, each a BUFx16f at (305, 141) um driving one AOI21 250 um away, kept 455 ps of
 # slew at their load at the global route of run linen_tce_17 after every repair, as they did at
 # run 16's sign-off (417 and 424 ps): the resizer's wire buffering goes by its own wire estimate,
-# under which one driver carries the wire. A load pin still over the limit, alone on its net and
-# over 100 um from its driver, gets a repeater midway, and slew is repaired once more.
+# under which one driver carries the wire. And the routed wires come out longer than the global
+# route's: run 17's ECO, with this step at the 320 ps limit and 100 um, left 11 pins over the
+# limit at sign-off, each the one load of a wire of 129 to 240 um (wire6008/A, 137 um from its
+# tex_in port, at 348.4 ps), which its first post-route round mended with a repeater each. A load
+# pin over TOP_ECO_LONG_WIRE_SLEW (240 ps, a quarter under the limit, at SS on global-route
+# parasitics), alone on its net and 60 um or more from its driver (the bound of those rounds),
+# gets a repeater midway, and slew is repaired once more.
+set long_wire_slew [expr {[info exists ::env(TOP_ECO_LONG_WIRE_SLEW)] ? $::env(TOP_ECO_LONG_WIRE_SLEW) : 240.0}]
 unset_case_analysis [get_ports scan_mode]
-report_check_types -max_slew -violators > $::env(REPORTS_DIR)/6_eco_slew.rpt
+set_max_transition $long_wire_slew [current_design]
+report_check_types -max_slew -violators -max_count 100000 > $::env(REPORTS_DIR)/6_eco_slew.rpt
+set_max_transition 320 [current_design]
 set_case_analysis 0 [get_ports scan_mode]
 set slew_channel [open $::env(REPORTS_DIR)/6_eco_slew.rpt]
 set slew_lines [split [read $slew_channel] \n]
@@ -286,7 +342,7 @@ foreach line $slew_lines {
   lassign [[[sta::sta_to_db_pin $drivers] getInst] getLocation] x0 y0
   lassign [[[sta::sta_to_db_pin $pin] getInst] getLocation] x1 y1
   set length [expr {(abs($x1 - $x0) + abs($y1 - $y0)) / double($dbu)}]
-  if {$length < 100} continue
+  if {$length < 60} continue
   insert_buffer -buffer_cell BUFx4_ASAP7_75t_R -net $net -load_pins $pin \
     -location [list [expr {($x0 + $x1) / 2.0 / $dbu}] [expr {($y0 + $y1) / 2.0 / $dbu}]] \
     -buffer_name slew_repeater_$repeaters
@@ -380,12 +436,13 @@ global_route -end_incremental -allow_congestion
 # from it.
 write_db $::env(RESULTS_DIR)/6_eco_grt.odb
 write_sdc -no_timestamp $::env(RESULTS_DIR)/6_eco_grt.sdc
-# The repair's fanout bound is not one of the block's constraints.
+# The repair's fanout bound is not one of the block's constraints, nor is the slew bound that the
+# long-wire step set back to the library's 320 ps.
 set sdc_channel [open $::env(RESULTS_DIR)/6_eco_grt.sdc]
 set sdc_text [read $sdc_channel]
 close $sdc_channel
-set bounds [regsub -all -line {^set_max_fanout .*\n} $sdc_text {} sdc_text]
+set bounds [regsub -all -line {^set_max_(fanout|transition) .*\n} $sdc_text {} sdc_text]
 set sdc_channel [open $::env(RESULTS_DIR)/6_eco_grt.sdc w]
 puts -nonewline $sdc_channel $sdc_text
 close $sdc_channel
-utl::info FLW 952 "Took $bounds fanout bound out of the written constraints."
+utl::info FLW 952 "Took $bounds fanout and slew bounds out of the written constraints."

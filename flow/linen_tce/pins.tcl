@@ -42,7 +42,7 @@ proc mouth_region {side mouths index} {
 
 # WEST EDGE
 # Ingress takes mouths 1 and 3, with its control bits, the metadata and the low data half on mouth 1.
-# The register port, both clocks, the resets and the scan controls and inputs share mouth 2 at mid-height.
+# The register port, both clocks, the resets, the scan controls and the spine's scan inputs share mouth 2 at mid-height.
 set ingress_north [port_names {in_valid in_ready in_last in_meta[*]}]
 set ingress_south {}
 for {set bit 0} {$bit < 256} {incr bit} {
@@ -54,12 +54,60 @@ for {set bit 0} {$bit < 256} {incr bit} {
 }
 set_io_pin_constraint -region [mouth_region left $mouths 1] -pin_names $ingress_north
 set_io_pin_constraint -region [mouth_region left $mouths 3] -pin_names $ingress_south
+# SLICE SCAN PORTS
+# Each slice's four chains enter and leave it at pins near its south edge. Their ports stand at the
+# mouth on the slice's own side that lies nearest to the slice pin that each port's net reaches,
+# found here from the netlist and the placed slices. In run linen_tce_17 every scan input stood at
+# the west mouth 2, and flat timing found setup -20.7 ps on scan_in[28], which crossed the west
+# channel and the spine to slice 7's south-west corner on a port wire of 309 ps.
+set slice_scan_ports {}
+set slice_scan_names {}
+foreach bterm [$block getBTerms] {
+  set name [$bterm getName]
+  if {![regexp {^scan_(in|out)\[([0-9]+)\]$} $name]} continue
+  set net [$bterm getNet]
+  if {$net eq "NULL"} continue
+  set target ""
+  foreach iterm [$net getITerms] {
+    if {[[[$iterm getInst] getMaster] getName] eq "tce_slice"} { set target $iterm }
+  }
+  if {$target eq ""} continue
+  set pin_box [$target getBBox]
+  set pin_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2.0 / $dbu}]
+  set side [expr {[[[$target getInst] getBBox] xMin] == [$die xMin] ? "left" : "right"}]
+  set best ""
+  set best_distance {}
+  for {set index 0} {$index < [llength $mouths]} {incr index} {
+    lassign [lindex $mouths $index] low high
+    set distance [expr {$pin_y < $low ? $low - $pin_y : ($pin_y > $high ? $pin_y - $high : 0.0)}]
+    if {$best_distance eq {} || $distance < $best_distance} {
+      set best $index
+      set best_distance $distance
+    }
+  }
+  dict lappend slice_scan_ports "$side $best" $name
+  lappend slice_scan_names $name
+}
+if {[dict size $slice_scan_ports] == 0} {
+  utl::error FLW 930 "No scan port reaches a slice."
+}
+dict for {key names} $slice_scan_ports {
+  lassign $key side index
+  utl::info FLW 931 "[llength $names] slice scan ports at the $side mouth $index: [join $names {, }]."
+  set_io_pin_constraint -region [mouth_region $side $mouths $index] -pin_names $names
+}
+set spine_scan {}
+foreach name [port_names {scan_in[*] scan_out[*]}] {
+  if {$name ni $slice_scan_names} { lappend spine_scan $name }
+}
+set spine_scan_in [lsearch -all -inline -glob $spine_scan scan_in*]
+set spine_scan_out [lsearch -all -inline -glob $spine_scan scan_out*]
 set_io_pin_constraint -region [mouth_region left $mouths 2] \
-  -pin_names [port_names {clk_core clk_reg rst_core_n rst_reg_n reg_* scan_en scan_mode scan_in[*]}]
+  -pin_names [concat [port_names {clk_core clk_reg rst_core_n rst_reg_n reg_* scan_en scan_mode}] $spine_scan_in]
 
 # EAST EDGE
 # Bank groups 0 and 1 leave on the two northern mouths and groups 2 and 3 on the two southern ones.
-# Tile status and the scan outputs take mouth 2, next to the scoreboard at mid-height.
+# Tile status and the spine's scan outputs take mouth 2, next to the scoreboard at mid-height.
 foreach group {0 1 2 3} mouth {0 1 3 4} {
   set names [list "smem_valid\[$group\]" "smem_credit\[$group\]" "smem_empty\[$group\]"]
   for {set bit 0} {$bit < 12} {incr bit} {
@@ -73,7 +121,7 @@ foreach group {0 1 2 3} mouth {0 1 3 4} {
   }
   set_io_pin_constraint -region [mouth_region right $mouths $mouth] -pin_names $names
 }
-set_io_pin_constraint -region [mouth_region right $mouths 2] -pin_names [port_names {tile_* scan_out[*]}]
+set_io_pin_constraint -region [mouth_region right $mouths 2] -pin_names [concat [port_names {tile_*}] $spine_scan_out]
 
 # NORTH AND SOUTH EDGES
 # The pass-through bus enters and leaves at the spine, between the slices' inner edges.
