@@ -5,6 +5,8 @@ Each run that decided something has a record beside this table. Slack is in pico
 (setup) and FF (hold), from the flow's own timing unless the stage says sign-off. Area is the
 standard-cell area in um2.
 
+The history that the README once carried is in ``history.rst``.
+
 .. list-table::
    :header-rows: 1
 
