@@ -115,11 +115,38 @@ ingress_mouths = {index for name in ingress for shape in pin_boxes(name) for ind
                   if in_mouth(shape, "west", index)}
 check_group("ingress on west mouths", ingress, lambda shape: any(in_mouth(shape, "west", k) for k in range(CHANNELS_A_SIDE)))
 check(len(ingress_mouths) == 2, f"ingress spread over two west mouths ({sorted(ingress_mouths)})")
-control = matching(r"(reg_\w+|clk_core|clk_reg|rst_core_n|rst_reg_n|scan_en|scan_mode)(\[\d+\])?") + matching(r"scan_in\[\d+\]")
+# Chain c of slice s enters at scan_in[4s+c] and leaves at scan_out[4s+c]; those ports stand at
+# the mouth on the slice's side that lies nearest to the slice's own scan pin. The spine's chains
+# (scan_in and scan_out 32 to 38) keep the control and status mouths.
+slice_scan = {}
+missing_scan_pins = []
+for port in range(32):
+    index, chain = divmod(port, 4)
+    inst = slices.get(f"u_slice_{index}")
+    if inst is None:
+        continue
+    side = "west" if inst.getBBox().xMin() == die.xMin() else "east"
+    for kind in ("in", "out"):
+        iterm = inst.findITerm(f"scan_{kind}[{chain}]")
+        if iterm is None:
+            missing_scan_pins.append(f"u_slice_{index}/scan_{kind}[{chain}]")
+            continue
+        box = iterm.getBBox()
+        middle = (box.yMin() + box.yMax()) / 2
+        distances = [low - middle if middle < low else (middle - high if middle > high else 0)
+                     for low, high in mouths[side]]
+        slice_scan[f"scan_{kind}[{port}]"] = (side, distances.index(min(distances)))
+check(len(slice_scan) == 64 and not missing_scan_pins,
+      f"{len(slice_scan)} slice scan ports with their slice pins (64 expected; missing {missing_scan_pins[:3]})")
+for name, (side, index) in sorted(slice_scan.items()):
+    check_group(f"{name} at the {side} mouth {index}, nearest its slice pin", [name],
+                lambda shape, side=side, index=index: in_mouth(shape, side, index))
+control = matching(r"(reg_\w+|clk_core|clk_reg|rst_core_n|rst_reg_n|scan_en|scan_mode)(\[\d+\])?") + \
+    [name for name in matching(r"scan_in\[\d+\]") if name not in slice_scan]
 control_mouths = {index for name in control for shape in pin_boxes(name) for index in range(CHANNELS_A_SIDE)
                   if in_mouth(shape, "west", index)}
 check(len(control_mouths) == 1 and not control_mouths & ingress_mouths,
-      f"register port, clocks, resets and scan inputs on one other west mouth ({sorted(control_mouths)})")
+      f"register port, clocks, resets and the spine's scan inputs on one other west mouth ({sorted(control_mouths)})")
 if len(control_mouths) == 1:
     mouth = next(iter(control_mouths))
     check_group("register port, clocks, resets and scan inputs", control, lambda shape: in_mouth(shape, "west", mouth))
@@ -136,9 +163,9 @@ for group in range(4):
         mouth = next(iter(used))
         check_group(f"bank group {group}", names, lambda shape, mouth=mouth: in_mouth(shape, "east", mouth))
     east_used |= used
-status = matching(r"tile_\w+(\[\d+\])?") + matching(r"scan_out\[\d+\]")
+status = matching(r"tile_\w+(\[\d+\])?") + [name for name in matching(r"scan_out\[\d+\]") if name not in slice_scan]
 used = {index for name in status for shape in pin_boxes(name) for index in range(CHANNELS_A_SIDE) if in_mouth(shape, "east", index)}
-check(len(used) == 1 and not used & east_used, f"tile status and scan outputs on the fifth east mouth ({sorted(used)})")
+check(len(used) == 1 and not used & east_used, f"tile status and the spine's scan outputs on the fifth east mouth ({sorted(used)})")
 check_group("tex_in on the north edge at the spine", matching(r"tex_in\[\d+\]"),
             lambda shape: shape.yMax() == die.yMax() and shape.xMin() >= spine_low and shape.xMax() <= spine_high)
 check_group("tex_out on the south edge at the spine", matching(r"tex_out\[\d+\]"),
