@@ -291,15 +291,28 @@ south ends, each 12 um wide. Ports are placed by interface at the channel mouths
 channel  west mouth                                      east mouth
 =======  ==============================================  ==============================
 north    none                                            bank group 0
-1        ``in_data[127:0]``, ``in_meta[15:0]``,          bank group 1
-         ``in_valid``, ``in_ready``, ``in_last``
-middle   ``clk_core``, ``clk_reg``, resets, ``reg_*``,   ``tile_*``, ``scan_out``
-         ``scan_en``, ``scan_mode``, ``scan_in``
-3        ``in_data[255:128]``, ``in_meta[31:16]``        bank group 2
-south    none                                            bank group 3
+1        ``in_data[127:0]``, ``in_meta[15:0]``,          bank group 1, slice 1's scan
+         ``in_valid``, ``in_ready``, ``in_last``,
+         slice 0's scan
+middle   ``clk_core``, ``clk_reg``, resets, ``reg_*``,   ``tile_*``, the spine's
+         ``scan_en``, ``scan_mode``, the spine's          ``scan_out[38:32]``, slice 3's
+         ``scan_in[38:32]``, slice 2's scan               scan
+3        ``in_data[255:128]``, ``in_meta[31:16]``,       bank group 2, slice 5's scan
+         slice 4's scan
+south    slice 6's scan                                  bank group 3, slice 7's scan
 =======  ==============================================  ==============================
 
+- A slice's scan ports (``scan_in[4s+3:4s]`` and ``scan_out[4s+3:4s]``) stand at the mouth on its
+  own side nearest to its scan pins, which lie near its south edge, so each chain's port wire
+  crosses one channel. With every scan input at the west middle mouth, ``scan_in[28]`` crossed the
+  west channel and the spine to slice 7's south-west corner on a port wire of 309 ps, and flat
+  timing of that layout missed setup into the slice's chain by 20.7 ps (run linen_tce_17).
 - ``tex_in`` lies on the north edge and ``tex_out`` on the south edge, both over the spine.
+- The rails reach the M7 straps by stacked vias under every strap, whose M3 to M6 pads leave a cell
+  pin below them only M2. At the four bank-group mouths the mouth registers and their select logic
+  pack densely by the spine's east edge, and the routers of runs linen_tce_15 to 17 left their last
+  violations there. Those via columns are kept free of cells from 16 um inside the spine to 4 um
+  into the channel and 12 um beyond the channel's edges, each column one site wider on each side.
 - The port registers stand at the mouths, so every port path is short and the run along a channel
   gets a cycle of its own. The ingress register and its skid buffer are at the west mouths, each
   bank group's mouth register at its east mouth.
@@ -307,7 +320,11 @@ south    none                                            bank group 3
   each about 110 um from its edge, so the run between them (about 230 um) has a whole cycle.
 - The dispatcher, the scoreboard and the credit counters sit at the middle of the spine.
 
-Inside the slice the two SRAMs are stacked at the edge away from the spine. Their pins lie on one
+Inside the slice the two SRAMs are stacked at the edge away from the spine, one M4 pitch (48 nm)
+apart. That clearance is made by the slice's closure ECO stage, which moves the upper SRAM up on the
+routed database (run tce_slice_07), and not by the slice's macro placement: the signed-off slice
+database, from which revision B starts, is kept as it is, and a later derivative moves the clearance
+into the floorplan's macro placement. Their pins lie on one
 long side of the macro, which faces the logic. Data flows from the spine-edge pins through the
 input buffer and the decoders to the SRAM pins, and back through the realigner to the spine-edge
 pins. The slice's 504 pins lie on the spine edge, grouped as ``dis_``, ``wr_``, ``done_``, ``cfg_``
@@ -353,6 +370,24 @@ capture  both at 10 ns        0         1
   and flat timing measure them. The slice's side is the mean of its boundary registers, those that
   capture from its data inputs or launch to its outputs, which its views publish beside the mean of
   all its registers (237.8 ps against 234.7 ps at SS, run tce_slice_07).
+- Insertion. Every register of the block is clocked at about the same delay from the
+  ``clk_core`` port, and the slices set it: a slice's registers are clocked at its pin's arrival
+  plus its own tree, 234.7 ps at SS, 148.6 ps at FF and 179.5 ps at TT (mean of its registers,
+  run tce_slice_07). The slice's pin is reached through the port wire across the west middle
+  channel, the entry buffer, a row driver in the spine and a buffer beside the pin, and the spine's
+  leaves are then put behind delay stages to match (the leveling above, one target for all, the
+  latest leaf at 611.3 ps before leveling in runs linen_tce_17 and 18). The routed top's mean
+  arrival at its own registers is 595.4 ps at SS and 380.8 ps at FF (run linen_tce_18's ECO, the
+  flow's routed report); the interface notes give the figure at each corner of the signed-off run.
+- OCV cost. Cells and nets are derated by 5% early and late, and the common part of two registers'
+  clock paths cancels (clock reconvergence pessimism removal). A setup or hold check therefore
+  loses about a tenth of the insertion below the point where the two clock paths part: a few
+  picoseconds for two registers on one leaf (its wire and buffer), and up to about 0.10 × (595 -
+  the port wire and entry buffer's share) for two registers whose paths part at the entry buffer,
+  roughly 55 ps at SS and 35 ps at FF. Paths across a slice boundary part at a row driver at the
+  latest, below which the slice's own tree alone costs 0.10 × 234.7 = 23.5 ps at SS. This is the
+  price of the slice's deep tree, and the reason why the slice's port registers stand at its pins
+  and every boundary path is a register-to-register hop.
 - The tree builder never sees the slices' pins or the channel registers, because it would hang
   the slices on a macro tree of their own, timed without their internal delay, and would reach the
   channel registers through leaves about 80 ps late.
@@ -495,10 +530,10 @@ count 70%, or 306 tracks. M2 is left to the cells at the mouths.
 =================================================  =======  =============
 channel                                            signals  use of tracks
 =================================================  =======  =============
-one bank group (3 controls, 148 address and data)  151      49%
-ingress half                                       147      48%
-west middle (register port, clocks, resets, scan)  120      39%
-east middle (tile status, ``scan_out``)            65       21%
+one bank group and one slice's scan ports         159      52%
+ingress half and one slice's scan ports            155      51%
+west middle (register port, clocks, resets, scan)  96       31%
+east middle (tile status, scan outputs)            41       13%
 =================================================  =======  =============
 
 Ports
@@ -540,6 +575,15 @@ delays with which the slice is timed alone.
 
 A hold repair that meets these budgets at each level keeps at least 10 ps of hold across the
 boundary, and the flat timing of the whole block checks it.
+
+The slice's timing views give one clock-to-output arc a pin. Written by OpenSTA's
+``write_timing_model``, that arc is the latest path to the pin at every corner, so the top would
+read hold out of a slice too well: flat timing of run linen_tce_17's routed top found hold -14.3
+ps at FF out of the slices, which the top's own timing through the views had passed. The fast and
+typical views are therefore the hold views: each output's arcs there are moved to its earliest
+path (by 6.9 to 13.1 ps at FF and 8.7 to 17.4 ps at TT, run linen_tce_19's views of slice
+tce_slice_07), and the slow view keeps the latest path for setup. Setup at FF and TT on paths out of
+a slice then reads those paths early; flat timing times setup at FF on the two netlists.
 
 On the routed slice (run tce_slice_06, extracted parasitics, no driver on the clock port) the
 mean clock arrival at the registers is 234.6 ps at SS, 148.6 ps at FF and 179.5 ps at TT. These
