@@ -129,75 +129,9 @@ report_worst_slack -min
 report_check_types -max_slew -max_capacitance -violators
 
 global_route -start_incremental -allow_congestion
-
-# CLOCK SINKS ON LONG LEAF WIRES
-# Sign-off holds clock pins to 60 ps of slew at TT. Cells move after the tree is built (repair
-# and legalization at the tree and at global route), so a few registers end far from their leaf
-# buffer. Until run linen_tce_18 such a sink over 50 ps at SS got a buffer of its own here, which
-# made it a leaf of its own, later than the rest: g_ports[0].u_port/word_data[58] at 78.1 ps got
-# clock_sink_buffer_1 in run 17's ECO and then clocked 89.2 ps after the slice register that
-# launches into it (flat timing of r17_post3), against the 20 ps budget across a slice boundary.
-# The data repair never touches the clock nets now. Instead, as the post-route rounds of run 17
-# did on the routed database, a clock pin over TOP_ECO_CLOCK_SLEW (50 ps at SS on global-route
-# parasitics; the routed SPEF of r17_post3 read TT about 7% over SS) moves to the nearest other
-# leaf driver of its clock whose pins are all at least 6 ps under that bound. Every spine leaf is
-# leveled to one target (clock_branches.tcl), so a moved sink keeps its latency within the
-# leveling's spread. With the full reroute both leaf nets are routed again with the rest.
-set clock_slew [expr {[info exists ::env(TOP_ECO_CLOCK_SLEW)] ? $::env(TOP_ECO_CLOCK_SLEW) : 50.0}]
-set leaf_drivers {}
-foreach net [$block getNets] {
-  if {![string match clknet_leaf_* [$net getName]]} continue
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} { lappend leaf_drivers $iterm }
-  }
-}
-if {![llength $leaf_drivers]} {
-  utl::error FLW 931 "No clock leaf driver found."
-}
-proc leaf_slew {net} {
-  set worst 0.0
-  foreach pin [get_pins -of_objects [get_nets [$net getName]] -filter "direction==input"] {
-    set worst [expr {max($worst, [get_property $pin slew_max])}]
-  }
-  return $worst
-}
-set moved_sinks 0
-foreach pin [get_pins -hierarchical */CLK] {
-  set slew [get_property $pin slew_max]
-  if {$slew <= $clock_slew} continue
-  set iterm [sta::sta_to_db_pin $pin]
-  set old [$iterm getNet]
-  if {![string match clknet_leaf_* [$old getName]]} {
-    utl::warn FLW 932 [format "%s at %.1f ps of clock slew is not on a leaf net (%s); left as it is." \
-      [get_full_name $pin] $slew [$old getName]]
-    continue
-  }
-  set old_driver ""
-  foreach other [$old getITerms] { if {[$other isOutputSignal]} { set old_driver $other } }
-  lassign [[$iterm getInst] getLocation] x y
-  set best ""
-  set best_distance {}
-  foreach driver $leaf_drivers {
-    if {$driver eq $old_driver} continue
-    lassign [[$driver getInst] getLocation] dx dy
-    set distance [expr {abs($dx - $x) + abs($dy - $y)}]
-    if {$best_distance ne {} && $distance >= $best_distance} continue
-    set best $driver
-    set best_distance $distance
-  }
-  set new [$best getNet]
-  if {[leaf_slew $new] > $clock_slew - 6.0} {
-    utl::warn FLW 933 [format "%s at %.1f ps: the nearest other leaf, %s, is near the bound too; left as it is." \
-      [get_full_name $pin] $slew [$new getName]]
-    continue
-  }
-  utl::info FLW 998 [format "%s at %.1f ps of clock slew moves from %s to %s, %.1f um away." [get_full_name $pin] \
-    $slew [$old getName] [$new getName] [expr {double($best_distance) / [$block getDbUnitsPerMicron]}]]
-  $iterm disconnect
-  $iterm connect $new
-  incr moved_sinks
-}
-utl::info FLW 934 "$moved_sinks clock pins moved to another leaf."
+# The resizer legalizes each buffer that it inserts, and the legalizer stops with a floating point
+# exception (in pointOffMacro) unless its grid is built: check_placement builds it.
+check_placement
 estimate_parasitics -global_routing
 
 # HOLD OUT OF THE SLICES
@@ -318,8 +252,8 @@ set_case_analysis 0 [get_ports scan_mode]
 # limit at sign-off, each the one load of a wire of 129 to 240 um (wire6008/A, 137 um from its
 # tex_in port, at 348.4 ps), which its first post-route round mended with a repeater each. A load
 # pin over TOP_ECO_LONG_WIRE_SLEW (240 ps, a quarter under the limit, at SS on global-route
-# parasitics), alone on its net and 60 um or more from its driver (the bound of those rounds),
-# gets a repeater midway, and slew is repaired once more.
+# parasitics), alone on its net and 60 um or more from its driver (the bound of those rounds; an
+# input port counts as its net's driver), gets a repeater midway.
 set long_wire_slew [expr {[info exists ::env(TOP_ECO_LONG_WIRE_SLEW)] ? $::env(TOP_ECO_LONG_WIRE_SLEW) : 240.0}]
 unset_case_analysis [get_ports scan_mode]
 set_max_transition $long_wire_slew [current_design]
@@ -331,6 +265,17 @@ set slew_lines [split [read $slew_channel] \n]
 close $slew_channel
 set repeaters 0
 set dbu [$block getDbUnitsPerMicron]
+set spine_west [[$block getDieArea] xMin]
+set spine_east [[$block getDieArea] xMax]
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne "tce_slice"} continue
+  set box [$inst getBBox]
+  if {[$box xMin] == [[$block getDieArea] xMin]} {
+    set spine_west [expr {max($spine_west, [$box xMax])}]
+  } else {
+    set spine_east [expr {min($spine_east, [$box xMin])}]
+  }
+}
 foreach line $slew_lines {
   if {![regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+\s+\(VIOLATED\)} $line -> pin_name]} continue
   set pin [get_pins -quiet $pin_name]
@@ -338,22 +283,37 @@ foreach line $slew_lines {
   set net [get_nets -of_objects $pin]
   set loads [get_pins -of_objects $net -filter "direction == input"]
   set drivers [get_pins -quiet -of_objects $net -filter "direction == output"]
-  if {[llength $loads] != 1 || [llength $drivers] != 1} continue
-  lassign [[[sta::sta_to_db_pin $drivers] getInst] getLocation] x0 y0
+  set ports [get_ports -quiet -of_objects $net -filter "direction == input"]
+  if {[llength $loads] != 1 || [llength $drivers] + [llength $ports] != 1} continue
+  # An input port's net has the port as its driver (run 17's tex_in wires).
+  if {[llength $drivers]} {
+    lassign [[[sta::sta_to_db_pin $drivers] getInst] getLocation] x0 y0
+  } else {
+    set port_box [[lindex [[$block findBTerm [get_full_name $ports]] getBPins] 0] getBBox]
+    set x0 [$port_box xMin]
+    set y0 [$port_box yMin]
+  }
   lassign [[[sta::sta_to_db_pin $pin] getInst] getLocation] x1 y1
   set length [expr {(abs($x1 - $x0) + abs($y1 - $y0)) / double($dbu)}]
   if {$length < 60} continue
+  # The repeater goes midway only where that lies in the spine: a midpoint over a slice or in a
+  # west channel, which have no rows, left the repair that followed in a trial on run
+  # linen_tce_18's global route routing its new nets one by one for over 25 minutes.
+  set xm [expr {($x0 + $x1) / 2.0}]
+  set ym [expr {($y0 + $y1) / 2.0}]
+  if {$xm < $spine_west || $xm > $spine_east} {
+    utl::warn FLW 955 [format "%s: %.0f um from its driver, but midway lies outside the spine; left as it is." $pin_name $length]
+    continue
+  }
   insert_buffer -buffer_cell BUFx4_ASAP7_75t_R -net $net -load_pins $pin \
-    -location [list [expr {($x0 + $x1) / 2.0 / $dbu}] [expr {($y0 + $y1) / 2.0 / $dbu}]] \
+    -location [list [expr {$xm / $dbu}] [expr {$ym / $dbu}]] \
     -buffer_name slew_repeater_$repeaters
   utl::info FLW 954 [format "%s: %.0f um from its driver, gets slew_repeater_%d midway." $pin_name $length $repeaters]
   incr repeaters
 }
-if {$repeaters} {
-  unset_case_analysis [get_ports scan_mode]
-  repair_design -slew_margin 35 -cap_margin 15
-  set_case_analysis 0 [get_ports scan_mode]
-}
+# No repair follows the repeaters: in that trial the repair_design after three of them made its
+# buffers through an incremental global route each and had not ended after 25 minutes. What the
+# repeaters leave is for the post-route round.
 report_check_types -max_slew -max_capacitance -violators
 report_worst_slack -max
 report_worst_slack -min
@@ -390,6 +350,79 @@ foreach inst $locked {
   $inst setPlacementStatus PLACED
 }
 check_placement -verbose
+
+# CLOCK SINKS ON LONG LEAF WIRES
+# Sign-off holds clock pins to 60 ps of slew at TT. Cells move after the tree is built (repair
+# and legalization at the tree and at global route), so a few registers end far from their leaf
+# buffer. Until run linen_tce_18 such a sink over 50 ps at SS got a buffer of its own here, which
+# made it a leaf of its own, later than the rest: g_ports[0].u_port/word_data[58] at 78.1 ps got
+# clock_sink_buffer_1 in run 17's ECO and then clocked 89.2 ps after the slice register that
+# launches into it (flat timing of r17_post3), against the 20 ps budget across a slice boundary.
+# The data repair never touches the clock nets now. Instead, as the post-route rounds of run 17
+# did on the routed database, a clock pin over TOP_ECO_CLOCK_SLEW (50 ps at SS on global-route
+# parasitics; the routed SPEF of r17_post3 read TT about 7% over SS) moves to the nearest other
+# leaf driver of its clock whose pins are all at least 6 ps under that bound. Every spine leaf is
+# leveled to one target (clock_branches.tcl), so a moved sink keeps its latency within the
+# leveling's spread. This comes after the repair and the legalization: pins moved by the database's
+# own calls leave the resizer's parasitics behind, and every later repair then stops (EST-0104, in
+# two trials on run linen_tce_18's global route, even after a new global route and estimate). The
+# slews are read from the last estimate, and the moved pins' nets are routed again with the rest.
+set clock_slew [expr {[info exists ::env(TOP_ECO_CLOCK_SLEW)] ? $::env(TOP_ECO_CLOCK_SLEW) : 50.0}]
+set leaf_drivers {}
+foreach net [$block getNets] {
+  if {![string match clknet_leaf_* [$net getName]]} continue
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} { lappend leaf_drivers $iterm }
+  }
+}
+if {![llength $leaf_drivers]} {
+  utl::error FLW 931 "No clock leaf driver found."
+}
+proc leaf_slew {net} {
+  set worst 0.0
+  foreach pin [get_pins -of_objects [get_nets [$net getName]] -filter "direction==input"] {
+    set worst [expr {max($worst, [get_property $pin slew_max])}]
+  }
+  return $worst
+}
+set moved_sinks 0
+foreach pin [get_pins -hierarchical */CLK] {
+  set slew [get_property $pin slew_max]
+  if {$slew <= $clock_slew} continue
+  set iterm [sta::sta_to_db_pin $pin]
+  set old [$iterm getNet]
+  if {![string match clknet_leaf_* [$old getName]]} {
+    utl::warn FLW 932 [format "%s at %.1f ps of clock slew is not on a leaf net (%s); left as it is." \
+      [get_full_name $pin] $slew [$old getName]]
+    continue
+  }
+  set old_driver ""
+  foreach other [$old getITerms] { if {[$other isOutputSignal]} { set old_driver $other } }
+  lassign [[$iterm getInst] getLocation] x y
+  set best ""
+  set best_distance {}
+  foreach driver $leaf_drivers {
+    if {$driver eq $old_driver} continue
+    lassign [[$driver getInst] getLocation] dx dy
+    set distance [expr {abs($dx - $x) + abs($dy - $y)}]
+    if {$best_distance ne {} && $distance >= $best_distance} continue
+    set best $driver
+    set best_distance $distance
+  }
+  set new [$best getNet]
+  if {[leaf_slew $new] > $clock_slew - 6.0} {
+    utl::warn FLW 933 [format "%s at %.1f ps: the nearest other leaf, %s, is near the bound too; left as it is." \
+      [get_full_name $pin] $slew [$new getName]]
+    continue
+  }
+  utl::info FLW 998 [format "%s at %.1f ps of clock slew moves from %s to %s, %.1f um away." [get_full_name $pin] \
+    $slew [$old getName] [$new getName] [expr {double($best_distance) / [$block getDbUnitsPerMicron]}]]
+  $iterm disconnect
+  $iterm connect $new
+  incr moved_sinks
+}
+utl::info FLW 934 "$moved_sinks clock pins moved to another leaf."
+
 
 # CHANGED NETS
 # The nets of every new, resized or moved cell lose their wires, and so do the nets that the
