@@ -243,6 +243,32 @@ repair_timing_helper -hold
 unset_case_analysis [get_ports scan_mode]
 repair_design -slew_margin 35 -cap_margin 15
 set_case_analysis 0 [get_ports scan_mode]
+# A repeater goes midway between driver and loads. Where that point lies over a slice, the wire
+# runs around the slice along a channel and the spine, so the repeater goes to the corner of that
+# L-shaped way that lies off the slices instead (the mouth), or nowhere if both corners lie over
+# slices. In run linen_tce_19's ECO a BUFx24 in the east channel 3 drove a BUFx16f 107 um north of
+# the mouth in the spine (wire18526/A, 1,542.8 ps of slew on global-route parasitics, setup
+# -569.2 ps), whose midpoint lay over slice 5.
+proc off_slice_point {x0 y0 x1 y1} {
+  set slices {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] getName] eq "tce_slice"} { lappend slices [$inst getBBox] }
+  }
+  set over {{x y slices} {
+    foreach box $slices {
+      if {$x > [$box xMin] && $x < [$box xMax] && $y > [$box yMin] && $y < [$box yMax]} { return 1 }
+    }
+    return 0
+  }}
+  set xm [expr {($x0 + $x1) / 2.0}]
+  set ym [expr {($y0 + $y1) / 2.0}]
+  if {![apply $over $xm $ym $slices]} { return [list $xm $ym] }
+  foreach corner [list [list $x1 $y0] [list $x0 $y1]] {
+    if {![apply $over {*}$corner $slices]} { return $corner }
+  }
+  return {}
+}
+
 # LONG WIRES NEAR THE SLEW LIMIT
 # Two crossbar nets, each a BUFx16f at (305, 141) um driving one AOI21 250 um away, kept 455 ps of
 # slew at their load at the global route of run linen_tce_17 after every repair, as they did at
@@ -296,13 +322,14 @@ foreach line $slew_lines {
   lassign [[[sta::sta_to_db_pin $pin] getInst] getLocation] x1 y1
   set length [expr {(abs($x1 - $x0) + abs($y1 - $y0)) / double($dbu)}]
   if {$length < 60} continue
-  # The repeater goes midway only where that lies in the spine: a midpoint over a slice or in a
-  # west channel, which have no rows, left the repair that followed in a trial on run
-  # linen_tce_18's global route routing its new nets one by one for over 25 minutes.
-  set xm [expr {($x0 + $x1) / 2.0}]
-  set ym [expr {($y0 + $y1) / 2.0}]
-  if {$xm < $spine_west || $xm > $spine_east} {
-    utl::warn FLW 955 [format "%s: %.0f um from its driver, but midway lies outside the spine; left as it is." $pin_name $length]
+  # The repeater goes midway, or to the corner of the way around a slice (off_slice_point), and
+  # only where that lies in the spine: a midpoint over a slice or in a west channel, which have no
+  # rows, left the repair that followed in a trial on run linen_tce_18's global route routing its
+  # new nets one by one for over 25 minutes.
+  set point [off_slice_point $x0 $y0 $x1 $y1]
+  lassign $point xm ym
+  if {![llength $point] || $xm < $spine_west || $xm > $spine_east} {
+    utl::warn FLW 955 [format "%s: %.0f um from its driver, but neither midway nor a corner of its way lies in the spine; left as it is." $pin_name $length]
     continue
   }
   insert_buffer -buffer_cell BUFx4_ASAP7_75t_R -net $net -load_pins $pin \

@@ -55,6 +55,32 @@ proc add_buffer {kind master net loads x y} {
   return $name
 }
 
+# A repeater goes midway between driver and loads. Where that point lies over a slice, the wire
+# runs around the slice along a channel and the spine, so the repeater goes to the corner of that
+# L-shaped way that lies off the slices instead (the mouth), or nowhere if both corners lie over
+# slices. In run linen_tce_19's ECO a BUFx24 in the east channel 3 drove a BUFx16f 107 um north of
+# the mouth in the spine (wire18526/A, 1,542.8 ps of slew on global-route parasitics, setup
+# -569.2 ps), whose midpoint lay over slice 5.
+proc off_slice_point {x0 y0 x1 y1} {
+  set slices {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] getName] eq "tce_slice"} { lappend slices [$inst getBBox] }
+  }
+  set over {{x y slices} {
+    foreach box $slices {
+      if {$x > [$box xMin] && $x < [$box xMax] && $y > [$box yMin] && $y < [$box yMax]} { return 1 }
+    }
+    return 0
+  }}
+  set xm [expr {($x0 + $x1) / 2.0}]
+  set ym [expr {($y0 + $y1) / 2.0}]
+  if {![apply $over $xm $ym $slices]} { return [list $xm $ym] }
+  foreach corner [list [list $x1 $y0] [list $x0 $y1]] {
+    if {![apply $over {*}$corner $slices]} { return $corner }
+  }
+  return {}
+}
+
 proc location_of {iterm} {
   return [[$iterm getInst] getLocation]
 }
@@ -200,7 +226,13 @@ dict for {net_name iterms} $over {
       [join $names {, }] $length $spread]
     continue
   }
-  set repeater [add_buffer post_repeater BUFx4_ASAP7_75t_R $net $iterms [expr {($x0 + $x1) / 2.0}] [expr {($y0 + $y1) / 2.0}]]
+  set point [off_slice_point $x0 $y0 $x1 $y1]
+  if {![llength $point]} {
+    utl::warn FLW 939 [format "Slew pins %s: midway and both corners of the way from their driver lie over slices; left as they are." \
+      [join $names {, }]]
+    continue
+  }
+  set repeater [add_buffer post_repeater BUFx4_ASAP7_75t_R $net $iterms {*}$point]
   utl::info FLW 944 [format "%s: %.0f um from their driver on %s, get %s midway." [join $names {, }] $length \
     $net_name $repeater]
   incr repeaters
