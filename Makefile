@@ -46,20 +46,18 @@ ci-top:
 # project's own checks on the final netlists. Each step runs even when an earlier one fails, and
 # the target fails at the end if any did.
 SLICE_FINAL = build/orfs/results/asap7/tce_slice/$(SLICE_VARIANT)
-TOP_FINAL = build/linen_tce/results/asap7/linen_tce/$(TOP_VARIANT)_post4
-
+TOP_FINAL = build/linen_tce/results/asap7/linen_tce/$(TOP_VARIANT)_post
 .PHONY: signoff-build
-
 # The top's ECO routes the block again in full, so it starts from the saved global route and the
-# base variant is not detail-routed on its own. Four rounds of the post-route ECO (eco_post.tcl)
-# follow on the routed database, each on the one before, as run 17 took them: the first mended
-# hold, slew and port buffers and routed the router's last violations again, the second moved
-# cells off the supply via stacks under the violations that the first left, the third put
-# repeaters on the nets that the second's router had taken on long ways, and the fourth moves
-# clock pins over the slew bound to another leaf. A round with nothing to mend routes nothing.
-# The thread counts and the router's pass bound are run 17's (placement at 3 threads in run 16,
-# the ECO's full route at 10, the post-route rounds at 8, 25 router passes each): the flow repeats
-# its figures at a fixed thread count, and the rounds mend what that run left.
+# base variant is not detail-routed on its own. Run 17 then took four rounds of the post-route ECO
+# (eco_post.tcl); their causes now sit in the stages where they arise (cells kept off the supply
+# via columns at the bank-group mouths in the floorplan, long-wire repeaters and clock-pin leaf
+# moves in the ECO), and one round is left for the last misses on the routed database (hold,
+# slew, port buffers, the router's last violations).
+# Thread counts and the router's pass bound are fixed (placement at 3 threads, the ECO's full
+# route at 10, the post-route round at 8, 25 router passes each): the flow repeats its figures at
+# a fixed thread count. The ECO's router peaked at 46.2 GB at 10 threads in run linen_tce_19, on a
+# 47 GB machine: nothing else may run beside it.
 TOP_GRT_CORES ?= 3
 TOP_ECO_CORES ?= 10
 TOP_POST_CORES ?= 8
@@ -70,14 +68,11 @@ signoff-build:
 	$(MAKE) top-grt TOP_CORES=$(TOP_GRT_CORES)
 	$(MAKE) top-eco TOP_CORES=$(TOP_ECO_CORES) TOP_ECO_SOURCE=5_1_grt TOP_DRT_END_ITER=$(TOP_SIGNOFF_ITER)
 	$(MAKE) top-post-eco TOP_CORES=$(TOP_POST_CORES) TOP_DRT_END_ITER=$(TOP_SIGNOFF_ITER) TOP_POST_SOURCE=$(TOP_VARIANT)_eco TOP_POST_VARIANT=$(TOP_VARIANT)_post
-	$(MAKE) top-post-eco TOP_CORES=$(TOP_POST_CORES) TOP_DRT_END_ITER=$(TOP_SIGNOFF_ITER) TOP_POST_SOURCE=$(TOP_VARIANT)_post TOP_POST_VARIANT=$(TOP_VARIANT)_post2
-	$(MAKE) top-post-eco TOP_CORES=$(TOP_POST_CORES) TOP_DRT_END_ITER=$(TOP_SIGNOFF_ITER) TOP_POST_SOURCE=$(TOP_VARIANT)_post2 TOP_POST_VARIANT=$(TOP_VARIANT)_post3
-	$(MAKE) top-post-eco TOP_CORES=$(TOP_POST_CORES) TOP_DRT_END_ITER=$(TOP_SIGNOFF_ITER) TOP_POST_SOURCE=$(TOP_VARIANT)_post3 TOP_POST_VARIANT=$(TOP_VARIANT)_post4
 
 signoff: signoff-build
 	status=0; \
-	signoff run signoff/tce_slice.toml -j $(NUM_CORES) || status=1; \
-	signoff run signoff/linen_tce.toml -D top_variant=$(TOP_VARIANT)_post4 -j $(NUM_CORES) || status=1; \
+	signoff run signoff/tce_slice.toml -j $(NUM_CORES) --record || status=1; \
+	signoff run signoff/linen_tce.toml -D top_variant=$(TOP_VARIANT)_post -j $(NUM_CORES) --record || status=1; \
 	$(MAKE) scan-flush-slice scan-flush-top || status=1; \
 	$(MAKE) flat-timing || status=1; \
 	$(MAKE) reset-x || status=1; \
