@@ -221,12 +221,19 @@ dict for {net_name iterms} $over {
       set length [expr {(abs($x1 - $x0) + abs($y1 - $y0)) / double($dbu)}]
     }
   }
-  if {$length < 60 || $spread > $length / 4.0} {
+  # Loads that stand apart take their repeater nearer to them, as far from their centre as they
+  # spread, where that still leaves half the way behind it: in run linen_tce_19's ECO four
+  # crossbar pins 118 um from their driver and 35 um apart were left at 397 ps by the rule of
+  # midway only.
+  set share 0.5
+  if {$spread > $length / 4.0 && $spread <= 40.0 && $length >= 60} {
+    set share [expr {max(0.5, 1.0 - $spread / $length)}]
+  } elseif {$length < 60 || $spread > $length / 4.0} {
     utl::warn FLW 943 [format "Slew pins %s are %.0f um from their driver, %.0f um apart; left as they are." \
       [join $names {, }] $length $spread]
     continue
   }
-  set point [off_slice_point $x0 $y0 $x1 $y1]
+  set point [off_slice_point $x0 $y0 [expr {$x0 + 2.0 * $share * ($x1 - $x0)}] [expr {$y0 + 2.0 * $share * ($y1 - $y0)}]]
   if {![llength $point]} {
     utl::warn FLW 939 [format "Slew pins %s: midway and both corners of the way from their driver lie over slices; left as they are." \
       [join $names {, }]]
@@ -545,7 +552,35 @@ append_env_var route_args dbProcessNode -db_process_node 1
 append_env_var route_args VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer 1
 append_env_var route_args VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
 append_env_var route_args TOP_DRT_END_ITER -droute_end_iter 1
-detailed_route {*}$route_args -output_drc $::env(REPORTS_DIR)/6_eco_drc.rpt -verbose 1
+# The router can stop with DRT-1231 (a pin with no access point) on a net that this round did not
+# touch: run 19's first post-route round stopped so on u_scoreboard/error_count[13]'s scan-enable
+# pin four minutes into its first pass. The pin is read from this step's log, its net loses its
+# wires as well, and the router runs again, up to TOP_POST_ACCESS_RETRIES (4) times.
+set retries [expr {[info exists ::env(TOP_POST_ACCESS_RETRIES)] ? $::env(TOP_POST_ACCESS_RETRIES) : 4}]
+set log_path [file join $::env(LOG_DIR) $::env(RUN_LOG_NAME_STEM).log]
+for {set attempt 0} {1} {incr attempt} {
+  if {![catch {detailed_route {*}$route_args -output_drc $::env(REPORTS_DIR)/6_eco_drc.rpt -verbose 1} message]} break
+  if {$attempt >= $retries || ![string match *DRT-1231* $message] || ![file exists $log_path]} {
+    error $message
+  }
+  set channel [open $log_path]
+  set pins [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} [read $channel]]
+  close $channel
+  if {![llength $pins]} {
+    utl::error FLW 932 "The router stopped with DRT-1231, and no pin was found in $log_path."
+  }
+  # The log names the pin as the database does, with its escapes.
+  set pin_name [lindex $pins end]
+  set split [string last / $pin_name]
+  set inst [$block findInst [string range $pin_name 0 [expr {$split - 1}]]]
+  if {$inst eq "NULL"} {
+    utl::error FLW 932 "DRT-1231 names $pin_name, whose instance is not in the database."
+  }
+  set net [[$inst findITerm [string range $pin_name [expr {$split + 1}] end]] getNet]
+  set wire [$net getWire]
+  if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+  utl::warn FLW 931 "Router attempt $attempt stopped on $pin_name (DRT-1231); its net [$net getName] loses its wires and the router runs again."
+}
 filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement
