@@ -103,6 +103,24 @@ Pass-through and scan
   ``scan_in[37:32]`` and ``scan_out[37:32]`` are the spine's ``clk_core`` chains and
   ``scan_in[38]``, ``scan_out[38]`` its ``clk_reg`` chain.
 
+Clock insertion
+~~~~~~~~~~~~~~~
+
+Every register of the block is clocked about the same delay after the ``clk_core`` port, most of
+it the slices' own tree; an integrator who derives ``clk_core`` from a shared root balances the
+block against that delay (the plan, Clocking, derives it and its OCV cost).
+
+=======  =========================  ==========================================
+corner   slice's own tree (mean of  top: mean arrival at the spine's registers
+         its registers)             from the port, routed
+=======  =========================  ==========================================
+SS       234.7 ps                   571.7 ps
+FF       148.6 ps                   364.8 ps
+=======  =========================  ==========================================
+
+The slice's figures are its timing views' (run tce_slice_07, 179.5 ps at TT); the top's are the
+flow's routed report of run linen_tce_19's ECO (``r19_eco``), whose flow times SS and FF only.
+
 Registers
 ---------
 

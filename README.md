@@ -107,18 +107,19 @@ check's own unit tests. Each of the project's own checks was seen to fail once o
 floorplan and settings checks a copy with a moved SRAM, a 14 um channel and M8 as the top layer.
 
 `make signoff` builds both levels to GDS and their views from a clean checkout. The top goes to
-its global route (`make top-grt`) and then through its ECO stage (`make top-eco
-TOP_ECO_SOURCE=5_1_grt`): the grid rebuilt, output port buffers, clock sink buffers, repairs on
-global-route parasitics (setup with a 15 ps margin), the whole block routed again, and the LVT
-swap of drivers near their slew limit and of RVT cells on routed paths under 5 ps of setup. Since
-the ECO routes the block in full, the base variant is not detail-routed on its own. The target
-then runs the sign-off command at each level (the top's ECO variant), then the scan, flat timing,
-reset, SLVT and floorplan checks. It takes hours and runs outside CI. `make top-drt` still
-detail-routes a base variant from its saved global route (`TOP_DRT_END_ITER` bounds the passes,
-64 by default; the ECO's routing takes the same variable), `make top-eco-fix` routes again the nets
-that the ECO's router left in violation, on its finished database, and `make top-regrid` rebuilds
-only the grid above M7 on a finished database. Scripts that the flow runs must not be edited while
-it runs: OpenROAD reads a step's script as it goes.
+its global route (`make top-grt`), through its ECO stage (`make top-eco TOP_ECO_SOURCE=5_1_grt`:
+the grid rebuilt, output port buffers, repairs on global-route parasitics with setup at a 15 ps
+margin, long-wire repeaters, clock pins over 50 ps moved to a nearer leaf, the whole block routed
+again, and the LVT swap of drivers near their slew limit and of RVT cells on routed paths under
+5 ps of setup), and then through one post-route round on the routed database (`make top-post-eco`:
+port buffers, slew repeaters, hold delay cells, cells off the via stacks under the router's last
+violations, with only the touched nets routed again). The target then runs the sign-off command at
+each level with `--record`, then the scan, flat timing, reset, SLVT and floorplan checks. It takes
+hours, runs outside CI, and wants the whole machine: the ECO's router peaked at 46.2 GB at 10
+threads in run linen_tce_19. `TOP_DRT_END_ITER` bounds the router's passes (64 by default, 25 in
+`make signoff`). `TOP_POST_FLAT_HOLD` gives a post-route round the hold endpoints that flat timing
+lists (`from_slice_hold.tsv`), and `make top-regrid` rebuilds only the grid above M7 on a finished
+database. Scripts that the flow runs must not be edited while it runs.
 
 ## Layout of the repository
 
