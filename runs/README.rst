@@ -350,3 +350,23 @@ The history that the README once carried is in ``history.rst``.
      -
      -
      - ab05ac0
+   * - linen_tce_19 (ECO, r19_eco)
+     - linen_tce
+     - rebuilt with hold views, scan ports by mouth, via-column keep-outs, clock-pin leaf moves; routed, 39 router violations after 25 passes
+     - +5.7 (flow, routed)
+     - 0
+     - -18.8 (flow, routed)
+     - 0
+     - 39 (router)
+     -
+     - 1240ac0
+   * - linen_tce_19 (post-route round, r19_post)
+     - linen_tce
+     - 54 hold cells, 11 repeaters, 31 cells off via windows; router stayed at 400 violations
+     - +5.9 (flow, routed)
+     - 0
+     - +2.8 (flow, routed)
+     - 0
+     - 400 (router)
+     -
+     - b434b50

@@ -113,3 +113,33 @@ clock buffers and 213 clock inverters, 7,998 registers and 12,877 other logic ce
 gave 29,741. Added by stage (RSZ-0038, RSZ-0032): 1,947 slew and fanout buffers at placement,
 2,587 hold buffers at the tree, 333 slew and 3 hold buffers at global route, 1,181 slew, 17 hold
 and 7 port buffers in the ECO. Design area 118,628 um2 (73%, slices counted as cells).
+
+Post-route round (``r19_post``)
+-------------------------------
+
+``make top-post-eco TOP_CORES=8 TOP_DRT_END_ITER=25`` on ``r19_eco``: 1 port buffer
+(``scan_in[38]``), 11 slew repeaters, 54 hold delay cells, 1 clock pin moved, and 31 cells
+(``smem_addr`` and ``smem_data`` mouth registers among them) moved off six via-stack windows under
+the ECO router's markers; 212 nets routed again. The first try stopped four minutes into the
+router's first pass on DRT-1231 (``u_scoreboard/error_count[13]`` SE, a net the round had not
+touched); the round now retries with that pin's net rerouted (b434b50), and the
+second try did so once and went on. The router then went from 1,703 violations after its first
+pass to 629, 577, 467, and stayed at 400 to 403 from its 9th pass to its 25th: 101 markers near
+(295, 525) um and 26 near (295, 135) um, the far east ends of the north and middle-south east
+channels beside the bank-group ports, where the round had moved the mouth registers off the via
+columns, and the rest in the spine by the east mouths. The round made the routing worse (39
+violations after the ECO, 400 after it). Its timing in the flow's routed report after the LVT swap
+(5 drivers, 10 cells): setup +5.9 ps at SS, hold +9.7 ps at SS and +2.8 ps at FF, every endpoint
+met; 21 pins over 320 ps on the report with a design-wide slew bound, among them output ports and
+slice pins that sign-off has not judged over before; mean clock arrival 571.8 ps at SS, 364.9 ps
+at FF.
+
+Not run
+-------
+
+The whole sign-off of ``r19_eco`` or ``r19_post``, flat timing of either, and the scan, SLVT and
+IR checks of this run: the session's time ran out after the post-route round. ``r19_post`` cannot
+pass sign-off's routing and DRC checks with 400 router violations. The keep-out windows stop 4 um
+into the east channels; the violations of both the ECO (31 of 39) and the round sit at the
+channels' far ends by the ports, which the windows do not cover, and the round's own via-window
+moves there pushed the mouth registers together.
