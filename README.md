@@ -10,9 +10,9 @@ SRAMs, sixteen in all.
 
 <img src="doc/images/linen_tce_routed.png" alt="Routed top" width="240">
 
-Top, routed, wires only (run linen_tce_17's ECO and three rounds of the post-route ECO,
-`r17_post3`, with the flow at 1950cee; no router violation left; the slices are drawn as
-outlines). The other pictures are in [`doc/images/`](doc/images/).
+Top, routed, wires only: run linen_tce_19's post-route round (`r19_post`, flow at b434b50), which
+the router left with 400 violations at the east channels' far ends; the slices are drawn as
+outlines. The other pictures are in [`doc/images/`](doc/images/).
 
 The specification is `doc/plan.rst`, the ports and registers are in `doc/interface.rst`, and the
 review of the plan is in `doc/design_review.rst`.
@@ -60,7 +60,13 @@ Closed:
   route converges with no overflow (runs linen_tce_09 and 10).
 - RTL freeze is declared at 8e9e067; one change has followed, a third done register (79e67c4).
 
-Open (`signoff/pending` has the rows `linen_tce:clocks` and `flat_timing`):
+Open (`signoff/pending` has the rows `linen_tce:clocks`, `linen_tce:routing` and `flat_timing`):
+
+- Run linen_tce_19 rebuilt the top with the post-route rounds' causes in their stages (slice hold
+  views, slice scan ports by mouth, via-column keep-outs at the bank-group mouths, clock-pin leaf
+  moves, long-wire repeaters; `runs/linen_tce_19.rst`): its ECO routed with setup +5.7 ps and 39
+  router violations, its post-route round met setup and hold in the flow (+5.9 ps, +2.8 ps at FF)
+  and left 400 router violations; neither had a whole sign-off run or flat timing.
 
 - The top is not signed off: the whole sign-off run of `r17_post3` misses only clock slew at TT on
   10 pins of one leaf (63.8 ps against 60 ps; `runs/linen_tce_17_post.rst`).
