@@ -66,7 +66,9 @@ Open (`signoff/pending` has the rows `linen_tce:clocks`, `linen_tce:routing` and
   views, slice scan ports by mouth, via-column keep-outs at the bank-group mouths, clock-pin leaf
   moves, long-wire repeaters; `runs/linen_tce_19.rst`): its ECO routed with setup +5.7 ps and 39
   router violations, its post-route round met setup and hold in the flow (+5.9 ps, +2.8 ps at FF)
-  and left 400 router violations; neither had a whole sign-off run or flat timing.
+  and left 400 router violations (flow figures; ECO at 1240ac0, round at b434b50; excerpts in
+  `runs/linen_tce_19_routed.txt`); neither had a whole sign-off run or flat timing, so the table's
+  top figures stay those of `r17_post3`, the latest whole sign-off run.
 
 - The top is not signed off: the whole sign-off run of `r17_post3` misses only clock slew at TT on
   10 pins of one leaf (63.8 ps against 60 ps; `runs/linen_tce_17_post.rst`).
