@@ -56,12 +56,13 @@ module tce_spine_reset (
     core_reset_n <= core_pipeline_stage;
   end
 
-  // Port flops are held low from the first edge of a reset until the logic behind them
-  // has been through its own reset, which comes later down the pipeline.
+  // Port flops are held low from the first edge of a reset until the logic behind them has
+  // left its own reset, which comes later down the pipeline: the enable rises only once both
+  // pipeline stages are high.
   always_ff @(posedge clk_core) begin
     if (!core_port_reset_n) begin
       core_port_enable <= 1'b0;
-    end else if (!core_reset_n) begin
+    end else if (core_pipeline_stage && core_reset_n) begin
       core_port_enable <= 1'b1;
     end
   end
@@ -109,10 +110,12 @@ module tce_spine_reset (
     reg_reset_n <= reg_pipeline_stage;
   end
 
+  // As on the core side, the port enable rises only once both pipeline stages are high, so
+  // a request is never taken while the register logic behind the port is still in reset.
   always_ff @(posedge clk_reg) begin
     if (!reg_port_reset_n) begin
       reg_port_enable <= 1'b0;
-    end else if (!reg_reset_n) begin
+    end else if (reg_pipeline_stage && reg_reset_n) begin
       reg_port_enable <= 1'b1;
     end
   end

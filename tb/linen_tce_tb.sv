@@ -1152,12 +1152,47 @@ module linen_tce_tb;
     check_rate(16 * SWEEP_TRIALS + 64, block_total - 1 - block_total / 20, RATED_LIMIT);
   endtask
 
+  // Writes raised in the first three clk_reg cycles after the register reset ends
+  // (Interface, Where requests meet: register access after a register reset). The request
+  // rises after edge `offset`, counting the first rising edge after rst_reg_n rises as edge 1,
+  // and must be acknowledged no later than edge 8 or two cycles after the request, whichever is
+  // later, and then read back. The reset spans `length` rising edges.
+  task automatic reset_register_writes;
+    int lengths [4] = '{2, 3, 5, 8};
+    logic [7:0] addresses [3] = '{8'h00, 8'h04, 8'h08};
+    logic [31:0] values [3] = '{32'h1, 32'h1234, 32'h240};
+    logic [31:0] data;
+    int aborts;
+    int limit;
+    foreach (lengths[l])
+      for (int offset = 1; offset <= 3; offset++)
+        foreach (addresses[a]) begin
+          aborts = reg_aborts;
+          @(negedge clk_reg);
+          rst_reg_n = 1'b0;
+          repeat (lengths[l]) @(posedge clk_reg);
+          @(negedge clk_reg);
+          rst_reg_n = 1'b1;
+          repeat (offset - 1) @(posedge clk_reg);
+          #1.1;
+          limit = 8 - offset < 2 ? 2 : 8 - offset;
+          reg_access(1'b1, addresses[a], values[a], data, limit);
+          if (reg_aborts != aborts)
+            fail($sformatf("write of %h after a register reset of %0d edges was aborted", addresses[a], lengths[l]));
+          reg_access(1'b0, addresses[a], '0, data, 3);
+          if (data !== values[a])
+            fail($sformatf("%h reads %h after a write raised in cycle %0d after a register reset of %0d edges, expected %h",
+                           addresses[a], data, offset, lengths[l], values[a]));
+        end
+  endtask
+
   task automatic test_reset_register;
     logic [31:0] data;
     int aborts;
 
     start_stream("formats", 1'b0, '0, 1'b1);
     wait_accepted(block_total / 3);
+    reset_register_writes();
 
     // register reset alone, then a read in the first cycle after it
     @(posedge clk_reg);
