@@ -45,7 +45,9 @@ ci-top:
 # Every level from its RTL to GDS and its views, the sign-off command at each level, then the
 # project's own checks on the final netlists. Each step runs even when an earlier one fails, and
 # the target fails at the end if any did.
-SLICE_FINAL = build/orfs/results/asap7/tce_slice/$(SLICE_VARIANT)
+# The delivered slice is the ECO variant's; its synthesis is the base variant's.
+SLICE_FINAL = build/orfs/results/asap7/tce_slice/$(SLICE_ECO_VARIANT)
+SLICE_SYNTH = build/orfs/results/asap7/tce_slice/$(SLICE_VARIANT)/1_synth.odb
 TOP_FINAL = build/linen_tce/results/asap7/linen_tce/$(TOP_VARIANT)_post
 .PHONY: signoff-build
 # The top's ECO routes the block again in full, so it starts from the saved global route and the
@@ -68,6 +70,7 @@ signoff-build:
 	$(MAKE) top-grt TOP_CORES=$(TOP_GRT_CORES)
 	$(MAKE) top-eco TOP_CORES=$(TOP_ECO_CORES) TOP_ECO_SOURCE=5_1_grt TOP_DRT_END_ITER=$(TOP_SIGNOFF_ITER)
 	$(MAKE) top-post-eco TOP_CORES=$(TOP_POST_CORES) TOP_DRT_END_ITER=$(TOP_SIGNOFF_ITER) TOP_POST_SOURCE=$(TOP_VARIANT)_eco TOP_POST_VARIANT=$(TOP_VARIANT)_post
+	$(MAKE) top-views TOP_CORES=$(TOP_POST_CORES) TOP_VIEWS_VARIANT=$(TOP_VARIANT)_post
 
 signoff: signoff-build
 	status=0; \
@@ -77,6 +80,6 @@ signoff: signoff-build
 	$(MAKE) flat-timing || status=1; \
 	$(MAKE) reset-x || status=1; \
 	python3 flow/check_vt.py build/signoff/linen_tce/layout/final.v build/signoff/tce_slice/layout/final.v || status=1; \
-	nice openroad -no_init -exit -python flow/check_floorplan.py $(SLICE_FINAL)/6_final.odb $(SLICE_FINAL)/1_synth.odb || status=1; \
+	nice openroad -no_init -exit -python flow/check_floorplan.py --routed $(SLICE_FINAL)/6_final.odb $(SLICE_SYNTH) || status=1; \
 	nice openroad -no_init -exit -python flow/check_floorplan_top.py $(TOP_FINAL)/6_final.odb || status=1; \
 	exit $$status

@@ -12,6 +12,7 @@ TOP_LAYER = "M6"
 CHAINS = 4
 CHAIN_SPREAD = 0.02
 CONFIG = "flow/tce_slice/config.mk"
+MACRO_CLEARANCE_UM = 0.048  # one M4 pitch between the stacked SRAMs, made by the slice's ECO stage
 
 failures = []
 
@@ -42,10 +43,15 @@ def layer_number(name):
     return int(match.group(1)) if match else 0
 
 
-if len(sys.argv) < 2:
-    sys.exit("usage: openroad -python flow/check_floorplan.py PLACED.odb [SYNTH.odb]")
-placed_path = sys.argv[1]
-synth_path = sys.argv[2] if len(sys.argv) > 2 else os.path.join(os.path.dirname(placed_path), "1_synth.odb")
+# With --routed the database is a routed one (the delivered slice, the ECO variant's 6_final.odb):
+# the rule that no signal is wired yet gives way to the SRAMs' clearance, which the ECO stage makes,
+# and filler, tap and other physical-only cells are left out of the density bins.
+arguments = [argument for argument in sys.argv[1:] if argument != "--routed"]
+routed = len(arguments) != len(sys.argv) - 1
+if not arguments or len(arguments) > 2:
+    sys.exit("usage: openroad -python flow/check_floorplan.py [--routed] PLACED.odb [SYNTH.odb]")
+placed_path = arguments[0]
+synth_path = arguments[1] if len(arguments) > 1 else os.path.join(os.path.dirname(placed_path), "1_synth.odb")
 block = load(placed_path).getChip().getBlock()
 dbu = block.getDbUnitsPerMicron()
 core = block.getCoreArea()
@@ -119,7 +125,14 @@ too_high = sorted(name for name in supply_layers if layer_number(name) > layer_n
 check(not too_high, f"supply grid on {TOP_LAYER} or below (above: {too_high})")
 wired = [net.getName() for net in block.getNets() if net.getSigType() not in ("POWER", "GROUND")
          and net.getWire() is not None]
-check(not wired, f"no signal wiring yet at placement ({len(wired)} wired nets)")
+if not routed:
+    check(not wired, f"no signal wiring yet at placement ({len(wired)} wired nets)")
+else:
+    print(f"note: routed database, {len(wired)} wired signal nets")
+    if len(macros) == 2:
+        lower, upper = sorted(macros, key=lambda inst: inst.getBBox().yMin())
+        gap = (upper.getBBox().yMin() - lower.getBBox().yMax()) / dbu
+        check(gap >= MACRO_CLEARANCE_UM - 1e-6, f"SRAMs {gap:.3f} um apart (at least {MACRO_CLEARANCE_UM} um)")
 
 # CHAINS
 def loads(net):
@@ -187,6 +200,8 @@ bins = {}
 for inst in block.getInsts():
     master = inst.getMaster()
     if master.isBlock() or not inst.isPlaced():
+        continue
+    if routed and master.getType() not in ("CORE", "CORE_TIEHIGH", "CORE_TIELOW", "CORE_ANTENNACELL"):
         continue
     x, y = inst.getLocation()
     key = ((x - core.xMin()) // size, (y - core.yMin()) // size)

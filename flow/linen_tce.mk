@@ -12,7 +12,7 @@ TOP_CORES ?= 4
 TOP_ORFS = nice $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(TOP_CONFIG) \
 	NUM_CORES=$(TOP_CORES) FLOW_VARIANT=$(TOP_VARIANT) DONT_USE_CELLS='$(ASAP7_DONT_USE)'
 
-.PHONY: top-netlist top-synth top-floorplan top-gpl top-place top-timing top-cts top-grt top-drt top-route top-eco top-eco-route top-eco-fix top-post-eco top-vtswap top-regrid top-clean top-check \
+.PHONY: top-netlist top-synth top-floorplan top-gpl top-place top-timing top-cts top-grt top-drt top-route top-eco top-eco-route top-eco-fix top-post-eco top-views top-vtswap top-regrid top-clean top-check \
         top-early
 
 top-synth:
@@ -153,6 +153,17 @@ top-post-eco:
 	  run RUN_SCRIPT=$(CURDIR)/flow/common/report_route.tcl RUN_LOG_NAME_STEM=6_timing
 	IMAGE_DB=$(TOP_POST_RESULTS)/6_final.odb IMAGE_PNG=$(CURDIR)/doc/images/linen_tce_routed.png IMAGE_ROUTING=1 \
 	  QT_QPA_PLATFORM=offscreen nice openroad -no_init -exit flow/common/save_image.tcl
+
+# HAND-OFF VIEWS
+# The routed top's LEF abstract and its timing view at SS, FF and TT (views.tcl), from the final
+# database of a finished variant (the post-route round's by default), each corner in a session
+# of its own. The GDS, netlist, SPEF and SDC are the variant's own 6_final files.
+TOP_VIEWS_VARIANT ?= $(TOP_VARIANT)_post
+
+top-views:
+	$(TOP_ORFS) FLOW_VARIANT=$(TOP_VIEWS_VARIANT) CORNERS=slow run RUN_SCRIPT=$(CURDIR)/flow/linen_tce/views.tcl RUN_LOG_NAME_STEM=7_views_slow
+	$(TOP_ORFS) FLOW_VARIANT=$(TOP_VIEWS_VARIANT) CORNERS=fast run RUN_SCRIPT=$(CURDIR)/flow/linen_tce/views.tcl RUN_LOG_NAME_STEM=7_views_fast
+	$(TOP_ORFS) FLOW_VARIANT=$(TOP_VIEWS_VARIANT) CORNERS=typical run RUN_SCRIPT=$(CURDIR)/flow/linen_tce/views.tcl RUN_LOG_NAME_STEM=7_views_typical
 
 # The LVT swap of drivers near their slew limit alone, on the ECO's final database: no wire moves,
 # and the GDS is streamed again.

@@ -13,6 +13,7 @@ SLICE_VIEWS ?= $(PROJECT_DIR)/build/orfs/results/asap7/tce_slice/eco
 export SLICE_LEF ?= $(SLICE_VIEWS)/tce_slice.lef
 export SLICE_LIB_SLOW ?= $(SLICE_VIEWS)/tce_slice_slow.lib
 export SLICE_LIB_FAST ?= $(SLICE_VIEWS)/tce_slice_fast.lib
+export SLICE_LIB_TYPICAL ?= $(SLICE_VIEWS)/tce_slice_typical.lib
 export SLICE_BOUNDARY_SLOW ?= $(SLICE_VIEWS)/tce_slice_slow.boundary
 export SLICE_GDS ?= $(SLICE_VIEWS)/6_final.gds
 export ADDITIONAL_LEFS = $(SLICE_LEF)
@@ -20,6 +21,7 @@ export ADDITIONAL_GDS = $(SLICE_GDS)
 export ADDITIONAL_LIBS = $(SLICE_LIB_SLOW)
 export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(SLICE_LIB_SLOW)
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(SLICE_LIB_FAST)
+export TYPICAL_LIB_FILES = $(TC_NLDM_LIB_FILES) $(SLICE_LIB_TYPICAL)
 
 # SYNTHESIS
 SLICE_RTL = $(PROJECT_DIR)/rtl/tce_slice.sv $(wildcard $(PROJECT_DIR)/rtl/tce_slice_*.sv) \

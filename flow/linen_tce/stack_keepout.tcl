@@ -7,9 +7,13 @@
 # slice 5 (14 after run 17's ECO, on the g_mouths[2] gathered-word registers); the second
 # post-route round of run 17 cleared them by moving 32 cells off seven such columns. Here every
 # column of M2-to-M3 supply vias near a bank-group mouth (the four east mouths with rows) gets a
-# placement blockage one site wider on each side, TOP_STACK_KEEPOUT_X (16 um) into the spine from
-# its east edge and 4 um into the channel, and TOP_STACK_KEEPOUT_Y (12 um) beyond the channel's
-# edges; the columns are found from the grid itself.
+# placement blockage one site wider on each side, from TOP_STACK_KEEPOUT_X (16 um) into the spine
+# from its east edge to the die's east edge, and TOP_STACK_KEEPOUT_Y (12 um) beyond the channel's
+# edges; the columns are found from the grid itself. The windows run the whole length of each
+# channel: with them ending 4 um into the channel (run linen_tce_19), the ECO's router left 31 of
+# its 39 violations at the far east end of the north channel by the bank-group ports, beside the
+# VSS stacks, and 26 more were left near the middle-south channel's far end after the post-route
+# round moved the ports' registers off those columns by hand.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set die [$block getDieArea]
@@ -43,7 +47,7 @@ set keepouts 0
 foreach index {0 1 3 4} {
   lassign [lindex $mouths $index] low high
   set wx1 [expr {$spine_east - $reach_x}]
-  set wx2 [expr {$spine_east + round(4.0 * $dbu)}]
+  set wx2 [$die xMax]
   set wy1 [expr {max([$die yMin], $low - $reach_y)}]
   set wy2 [expr {min([$die yMax], $high + $reach_y)}]
   set columns {}
