@@ -66,10 +66,11 @@ Shared-memory writes
   by more than SMEM_CREDITS = 16.
 - Shared memory must hold at least 16 words per group, pulse ``smem_credit[g]`` once for every word
   that leaves the queue, and raise ``smem_empty[g]`` only when the queue is empty and every pulse
-  for it has been given.
+  for it has been given (it may rise in the cycle of the last pulse).
 - The rated rate holds while the credit for a word is pulsed no later than the third cycle after
   the word is at ``smem_*``. One cycle later, the credit loop takes 17 cycles and a group sends at
-  most 16 words in 17 cycles.
+  most 16 words in 17 cycles, and with SB_ENTRIES = 27 the rated stream runs at about 2.35 cycles
+  per block.
 - The words of one block leave in any order, and a slice's blocks leave in arrival order. Words of
   different slices interleave freely.
 
@@ -89,7 +90,8 @@ Register port
 - The requester raises ``reg_req`` with ``reg_write``, ``reg_addr`` and ``reg_wdata`` and holds
   them until it sees ``reg_ack`` at an edge.
 - ``reg_ack`` is high for one cycle. It comes 1 to 2 cycles after ``reg_req`` rises for a read or
-  an ordinary write. For a COMMIT it comes once the core has taken the set, within 16 cycles when
+  an ordinary write (just after a register reset, as "register access after a register reset"
+  below says). For a COMMIT it comes once the core has taken the set, within 16 cycles when
   no core reset is in progress.
 - In the cycle after ``reg_ack``, ``reg_req`` is either low or a new request. The block ignores
   ``reg_req`` during the ``reg_ack`` cycle.
@@ -143,7 +145,11 @@ addr  name              access       reset   fields
 - A block is counted when its tile status is taken. ERROR_LOG holds the last such block with an
   error and its code.
 - The counters reach the register block as snapshots. A read gives the exact figure once no block
-  has been reported for 16 ``clk_reg`` cycles.
+  has been reported for 16 ``clk_reg`` cycles. During traffic a read gives a figure that the
+  counter held at most 9 ``clk_reg`` cycles before the edge that raises its ``reg_ack`` (a snapshot
+  crosses two synchronizer edges each way and is copied at the next edge, so it is at most three
+  cycles old when copied, and copies follow every six cycles), and never an older one than a
+  previous read gave.
 - GATING only enables the slices' idle clock gating and changes nothing seen at the ports.
 
 Where requests meet
@@ -163,9 +169,13 @@ COMMIT, blocks in flight               Each block uses exactly one complete set,
                                        the new set all later ones do.
 two COMMITs                            Each is acknowledged after the core has taken its own set.
                                        The core never holds a mix of two sets.
-COMMIT during a core reset             The committed copy already holds the new set, and the core
-                                       ends with it after the reload. ``reg_ack`` comes once the
-                                       reload has taken it.
+COMMIT during a core reset             A COMMIT whose ``reg_req`` rises while ``rst_core_n`` is
+                                       low is taken by the reload: the committed copy already
+                                       holds the new set, the core ends with it, and ``reg_ack``
+                                       comes once the reload has taken it. One that rises after
+                                       ``rst_core_n`` rises and before ``in_ready`` rises may
+                                       follow the reload, and blocks accepted before its
+                                       ``reg_ack`` use either set.
 COMMIT during a register reset         The access is aborted without ``reg_ack``. The core keeps
                                        the complete set it holds. Because the reset's assertion is
                                        synchronized, a COMMIT whose ``reg_req`` was sampled fewer
@@ -185,12 +195,16 @@ two blocks on one tile or word         Write order is free until the earlier blo
 one two-line block on one word         A PITCH smaller than a line's words makes a tile overlap
                                        itself. Positions written twice end with either value.
 ``tile_ready`` held low                Statuses hold in order. Slices go on finishing blocks, the
-                                       scoreboard fills and ingress stalls. Nothing is lost.
+                                       scoreboard fills and ingress stalls. Nothing is lost. An
+                                       entry retires when its status enters the tile-status port
+                                       register, so the engine holds SB_ENTRIES + 1 blocks.
 register access after a core reset     The register block is not reset and answers reads and
                                        ordinary writes as usual, from the first cycle.
-register access after a register       A request raised in the first ``clk_reg`` cycle after
-reset                                  ``rst_reg_n`` rises is acknowledged within 8 cycles of that
-                                       rise. Reads give the defaults and writes take effect.
+register access after a register       A request raised within the first 8 ``clk_reg`` cycles
+reset                                  after ``rst_reg_n`` rises is acknowledged no later than 8
+                                       cycles after the rise or 2 cycles after ``reg_req`` rises,
+                                       whichever is later. Reads give the defaults and writes
+                                       take effect.
 beat in the first cycle after a        ``in_ready`` rises at most 64 ``clk_core`` cycles after the
 core reset                             latest of ``rst_core_n`` rising, the last ``smem_empty``
                                        rising and ``rst_reg_n`` rising. The beat taken in that
@@ -200,6 +214,9 @@ core reset                             latest of ``rst_core_n`` rising, the last
 Resets at the ports
 -------------------
 
+``rst_core_n`` and ``rst_reg_n`` are each held low across at least three rising edges of their own
+clock.
+
 ========================  ===============================================================
 event                     ports
 ========================  ===============================================================
@@ -208,10 +225,14 @@ event                     ports
                           edges belong to blocks that are lost.
 core reset in progress    Those ports stay low. Blocks in flight are lost without status,
                           possibly after some of their words were written. The counters
-                          restart from zero. The register port and ``tex_out`` carry on.
+                          and ERROR_LOG restart from zero. The register port and
+                          ``tex_out`` carry on.
 ``rst_reg_n`` falls       ``reg_ack`` is low from the fourth ``clk_reg`` edge at the latest.
-register reset            The registers return to their reset values, an access in
-in progress               progress is aborted, and the core keeps its set and its traffic.
+register reset            CONTROL, SURFACE_BASE and LINE_PITCH return to their reset
+in progress               values. BLOCK_COUNT, ERROR_COUNT and ERROR_LOG read 0 and then,
+                          with the next snapshot, the figures since the last core reset.
+                          An access in progress is aborted, and the core keeps its set
+                          and its traffic.
 core reset after a        The core loads the defaults unless a COMMIT has been made since
 register reset            the register reset.
 ========================  ===============================================================

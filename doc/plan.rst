@@ -176,8 +176,9 @@ staging               eight row writes and eight row reads             16
 realigner             one word per slot                                16 when aligned
 ====================  ===============================================  ========================
 
-A zero-run block of fewer than 16 tokens still takes 16 cycles, as staging sets the pace. At the
-engine the slowest of ingress, the slices and the crossbar sets the rate.
+A zero-run block of fewer than 16 tokens still takes about 16 cycles (now and then 18), as staging
+sets the pace. At the engine the slowest of ingress, the slices and the crossbar sets the rate; the
+zero-run row of the table below is met within about 1%.
 
 =========================================  ==========  ================
 stream                                     bound       cycles per block
@@ -200,15 +201,18 @@ block, or 18 and 20 cycles per block in a slice. The realigner sends unaligned w
 order, holding the previous row, and the first word of each line waits for its bank group's slot.
 A one-line unaligned block therefore takes 18 to 24 cycles in a slice (20.7 on average over random
 addresses) and a two-line block 20 to 32 (26.5 on average). Consecutive one-line tiles along the
-same line take 24 cycles each. With eight slices the engine then runs mixed unaligned tiles at about
-2.8 cycles per block (``linen_tce_tb +test=geometry`` prints ``unaligned_cycles_per_block``).
+same line take 24 cycles each. With eight slices the engine runs the one-line unaligned tiles of
+the bench's ``unaligned`` case (random addresses, with chains along a line) at 3.0 cycles per block
+(``linen_tce_tb +test=geometry`` prints ``unaligned_cycles_per_block`` over that phase); no figure
+is given for two-line tiles.
 
 Scoreboard
 ----------
 
 ``SB_ENTRIES`` entries are allocated in order when a block's first beat is dispatched and retired
-in the same order to the tile-status port. An entry lives from allocation to retirement. For a
-rated block this is as follows.
+in the same order to the tile-status port. An entry lives from allocation to retirement, and
+retires when its status enters the tile-status port register, so with ``tile_ready`` held low the
+engine holds SB_ENTRIES + 1 blocks. For a rated block this is as follows.
 
 =======================================================================  ======
 step                                                                     cycles
@@ -249,7 +253,7 @@ The pointer loop
 
 The zero-run decoder selects the code at its 7-bit pointer in a 128-bit window, looks up the token
 length and adds it to the pointer. The next token starts where this one ends, so the loop cannot be
-pipelined. We restructure it without changing its cycle behaviour.
+pipelined. We restructure it at the cost of one idle cycle per zero-run block.
 
 - The sums of the pointer and each token length (pointer + 17 and pointer + 6) are formed from the
   pointer register in parallel with the window select that exposes the two code bits. The code then
@@ -337,7 +341,7 @@ Clocking
 clock     period  domain
 ========  ======  ==========================================
 clk_core  909 ps  slices, spine datapath, pass-through bus
-clk_reg   5 ns    register block, asynchronous to clk_core
+clk_reg   5 ns    register block, asynchronous to clk_core; at most 200 MHz
 ========  ======  ==========================================
 
 =======  ===================  ========  =========
@@ -405,8 +409,9 @@ Each raw reset passes a two-stage synchronizer (``tce_sync``, no reset on its fl
 domain, so both assertion and release are synchronous. In shift and capture ``scan_mode`` selects
 the raw reset instead. The port flops (``in_ready``, ``smem_valid`` and ``tile_valid`` on
 ``clk_core``, ``reg_ack`` on ``clk_reg``) clear at the first edge at which the synchronized reset
-is low, and the logic behind them enters reset at least one cycle later. No port therefore takes or
-offers a transfer while the logic behind it is in reset.
+is low, and the logic behind them enters reset at least one cycle later. Their enables rise again
+only once both stages of the reset pipeline are high, after the logic behind them has left reset.
+No port therefore takes or offers a transfer while the logic behind it is in reset.
 
 A core reset alone does the following.
 
@@ -414,7 +419,7 @@ A core reset alone does the following.
   equal depth to the spine's logic and to every slice (the slice's ``rst_core_n``), so the spine
   and the slices leave reset in the same cycle.
 - Blocks in flight are lost, possibly after some of their words were written, and no tile status is
-  given for them. The scoreboard and the counters restart from zero.
+  given for them. The scoreboard, the counters and ERROR_LOG restart from zero.
 - The register block and the pass-through bus keep running.
 - After release the spine ignores slice returns and holds ``in_ready`` low until a release counter
   has covered the slice pipeline, the committed set has been reloaded from the register block and
