@@ -33,7 +33,8 @@ scoreboard as changed for the top's timing (RTL at 8e9e067). The Linen-TCE plan 
    then each in turn), ``tce_slice_tb +test=grants``"
    6, "The end-of-block compare sits in the pointer loop and is what the ECO widens under frozen
    placement.", serious, "The end is registered, with one idle cycle between zero-run
-   blocks.", "``tce_slice_tb +test=zero_run``, routed timing of the loop in both revisions"
+   blocks.", "``tce_slice_tb +test=zero_run``, routed timing of the loop in revision A (revision B
+   not started)"
    7, "Slices leave reset after the spine, which then takes stale tags and releases and raises
    ``in_ready`` too early.", serious, "Stretched reset through pipelines of equal depth.
    ``in_ready`` waits for a release counter and the reload.", "``linen_tce_tb +test=reset_core``,

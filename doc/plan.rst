@@ -69,8 +69,8 @@ escape (revision B)    1, 1        6-bit c       c + 1 zeros      8
 =====================  ==========  ============  ===============  ====
 
 The block ends when exactly 64 values have been produced, and later bits are ignored. The RTL
-implements revision A. Revision B is applied by an ECO on the frozen slice database, and the escape
-token is its only change.
+implements revision A. Revision B is to be applied by an ECO on the frozen slice database, with the
+escape token as its only change; it has not been started.
 
 Tiles and addresses
 -------------------
@@ -277,7 +277,7 @@ Revision B adds the sum pointer + 8 and a fourth leg to the final select, and ta
 from the same rotation. The output index and the end compare widen by one bit. This is about 80
 gates and two flops. We keep cell density near the zero-run decoder below the slice's average, so
 that the ECO legalizes within the 400 slice cells that may be added or moved. The slice's routed
-timing reports the loop's slack in both revisions.
+timing is to report the loop's slack in both revisions; only revision A's exists.
 
 Floorplan
 ---------
