@@ -56,11 +56,11 @@ TOP_FINAL = build/linen_tce/results/asap7/linen_tce/$(TOP_VARIANT)_post
 # via columns at the bank-group mouths in the floorplan, long-wire repeaters and clock-pin leaf
 # moves in the ECO), and one round is left for the last misses on the routed database (hold,
 # slew, port buffers, the router's last violations).
-# Thread counts and the router's pass bound are fixed (placement at 3 threads, the ECO's full
-# route and the post-route round at 8, 25 router passes each): the flow repeats its figures at a
+# Thread counts and the router's pass bound are fixed (8 threads from placement to the post-route
+# round, 25 router passes each): the flow repeats its figures at a
 # fixed thread count. The ECO's router peaked at 46.2 GB at 10 threads in run linen_tce_19, on a
 # 47 GB machine, so it runs at 8 from run linen_tce_20 on, and nothing else may run beside it.
-TOP_GRT_CORES ?= 3
+TOP_GRT_CORES ?= 8
 TOP_ECO_CORES ?= 8
 TOP_POST_CORES ?= 8
 TOP_SIGNOFF_ITER ?= 25
