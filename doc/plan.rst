@@ -315,8 +315,9 @@ south    slice 6's scan                                  bank group 3, slice 7's
 - The rails reach the M7 straps by stacked vias under every strap, whose M3 to M6 pads leave a cell
   pin below them only M2. At the four bank-group mouths the mouth registers and their select logic
   pack densely by the spine's east edge, and the routers of runs linen_tce_15 to 17 left their last
-  violations there. Those via columns are kept free of cells from 16 um inside the spine to 4 um
-  into the channel and 12 um beyond the channel's edges, each column one site wider on each side.
+  violations there, and run 19's at the channels' far east ends by the ports. Those via columns
+  are kept free of cells from 16 um inside the spine to the die's east edge, along the whole
+  channel and 12 um beyond its edges, each column one site wider on each side.
 - The port registers stand at the mouths, so every port path is short and the run along a channel
   gets a cycle of its own. The ingress register and its skid buffer are at the west mouths, each
   bank group's mouth register at its east mouth.
