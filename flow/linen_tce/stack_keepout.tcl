@@ -43,6 +43,17 @@ foreach edge $east_slices {
 }
 lappend mouths [list [$die yMin] $ceiling]
 
+# The tap cells are placed before the grid. A blockage must leave them out, or detailed placement
+# finds them outside the rows' free sites (DPL-0004, 164 taps in the first try of run
+# linen_tce_20, at the rows' east ends by the die's edge): each column's blockage is cut in y
+# around every tap that it would cover.
+set taps {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock] || ![$inst isPlaced]} continue
+  set box [$inst getBBox]
+  lappend taps [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+}
+
 set keepouts 0
 foreach index {0 1 3 4} {
   lassign [lindex $mouths $index] low high
@@ -67,12 +78,33 @@ foreach index {0 1 3 4} {
   if {![dict size $columns]} {
     utl::error FLW 926 "No supply via column found at the east mouth $index."
   }
+  set cut 0
   foreach key [dict keys $columns] {
     lassign $key x1 x2
-    odb::dbBlockage_create $block [expr {$x1 - $site}] $wy1 [expr {$x2 + $site}] $wy2
-    incr keepouts
+    set bx1 [expr {$x1 - $site}]
+    set bx2 [expr {$x2 + $site}]
+    set spans {}
+    foreach tap $taps {
+      lassign $tap tx1 ty1 tx2 ty2
+      if {$tx2 <= $bx1 || $tx1 >= $bx2 || $ty2 <= $wy1 || $ty1 >= $wy2} continue
+      lappend spans [list $ty1 $ty2]
+    }
+    set from $wy1
+    foreach span [lsort -integer -index 0 $spans] {
+      lassign $span ty1 ty2
+      if {$ty1 > $from} {
+        odb::dbBlockage_create $block $bx1 $from $bx2 $ty1
+        incr keepouts
+      }
+      set from [expr {max($from, $ty2)}]
+      incr cut
+    }
+    if {$from < $wy2} {
+      odb::dbBlockage_create $block $bx1 $from $bx2 $wy2
+      incr keepouts
+    }
   }
-  utl::info FLW 927 [format "East mouth %d: %d supply via columns kept free of cells over %.2f to %.2f um in y." \
-    $index [dict size $columns] [expr {double($wy1) / $dbu}] [expr {double($wy2) / $dbu}]]
+  utl::info FLW 927 [format "East mouth %d: %d supply via columns kept free of cells over %.2f to %.2f um in y, cut around %d taps." \
+    $index [dict size $columns] [expr {double($wy1) / $dbu}] [expr {double($wy2) / $dbu}] $cut]
 }
 utl::info FLW 928 "$keepouts placement blockages over supply via columns."
