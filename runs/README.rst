@@ -5,6 +5,11 @@ Each run that decided something has a record beside this table. Slack is in pico
 (setup) and FF (hold), from the flow's own timing unless the stage says sign-off. Area is the
 standard-cell area in um2.
 
+Timing figures rest on models that make them estimates for some paths: the slice's SRAM has a
+typical view only, derated at SS and FF, so slice figures are estimates on paths to and from its
+pins; the top times each slice through its abstract and timing views, so top figures are
+estimates on paths into and out of the slices (flat timing checks those).
+
 The history that the README once carried is in ``history.rst``.
 
 .. list-table::
@@ -370,3 +375,23 @@ The history that the README once carried is in ``history.rst``.
      - 400 (router)
      -
      - b434b50
+   * - tce_slice rebuild (slice-abstract, then sign-off)
+     - tce_slice
+     - rebuilt from committed files; SIGNOFF PASS, 28 checks, every recorded figure as in tce_slice_07
+     - +14.6 (sign-off)
+     - 0
+     - +6.1 (sign-off)
+     - 0
+     - 0
+     - 5822
+     - 570c70e (flow), 4942971 (sign-off)
+   * - linen_tce_20 (first try, r20)
+     - linen_tce
+     - detailed placement stopped: 164 row-end taps under the widened via-column keep-outs (DPL-0004)
+     -
+     -
+     -
+     -
+     -
+     -
+     - 4942971

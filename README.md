@@ -20,72 +20,103 @@ review of the plan is in `doc/design_review.rst`.
 ## Targets and results
 
 Figures come from the run and commit named beside them; `runs/README.rst` has the table of runs.
-A dash means not measured yet. The top's rows that cite `r17_eco` (SLVT share, utilization, IR drop, port registers, port budgets) hold that run's figures: the whole sign-off run of `r17_post3` passed its IR, port-skew and output checks, but its own figures for them were lost with its build folder and are not restated here, and SLVT share and utilization were not measured on it.
+A dash means not measured yet. Every result is of revision A: revision B has not been started.
+
+Two kinds of figure are estimates. The slice's SRAM (`fakeram_256x64`) has a typical view only
+(0.7 V, 25 C), read at SS and FF with a derate of 1.10 late and 0.90 early, while the kit's own
+cells are about 1.4 to 1.6 times slower at SS than at TT and 0.7 times at FF; so every timing figure
+of the slice is an estimate for the paths that start or end at an SRAM pin (the staging writes
+from the decoders, the realigner's reads), and exact only for the rest. The top times each slice
+through its abstract and its timing views (one clock-to-output arc a pin, the slice's inner paths
+left out), so every timing figure of the top is an estimate for the paths into and out of the
+slices; flat timing, which times the slices' own netlists and parasitics, is the check of those
+paths. Estimates are marked (est.) below.
+
+The top's layouts were made from the RTL before the register-reset fix (29b8e05), which changes
+two enable flops of the spine's reset block; run linen_tce_20 lays the top out again from it and
+had not reached sign-off (Open, below). The top's rows that cite `r17_eco` (SLVT share,
+utilization, IR drop, port registers, port budgets) hold that run's figures: the whole sign-off
+run of `r17_post3` passed its IR, port-skew and output checks, but its own figures for them were
+lost with its build folder and are not restated here, and SLVT share and utilization were not
+measured on it.
 
 | target | specification | tce_slice | linen_tce | run, commit |
 |---|---|---|---|---|
-| clk_core at SS, setup WNS (5% OCV, 27 ps uncertainty) | 909 ps | +14.6 ps, sign-off, routed, every mode | met by the top alone: +5.4 ps, whole sign-off run of `r17_post3`, every mode (the same in run 17's ECO); flat timing of the same database misses by 20.7 ps (func, SS, `scan_in[28]` into slice 7, through the post-route ECO's repeater) | slice: tce_slice_07 at 14b2a28, again at ba0b867; top: `r17_post3` (run linen_tce_17's ECO and three post-route rounds, flow at 1950cee), `signoff run` at 7a65fb6, `make flat-timing` at 7a65fb6 |
-| hold at FF (8 ps uncertainty) | met | +6.1 ps, sign-off | met by the top alone: +1.2 ps, whole sign-off run of `r17_post3`, every mode and corner (run 17's ECO missed with -13.3 ps at FF); flat timing -14.3 ps at FF (TNS -845.9 ps), all of it out of the slices | same |
-| zero-run pointer loop | one cycle | met (setup passes at sign-off); +96.8 ps when placed | | tce_slice_06; `make slice-timing` at 889dc63 |
-| throughput, `FIGURE cycles_per_block` | top 2.0, slice 16 | 16.0 | 2.000 | `signoff run --only bench` at 79e67c4, slice in tce_slice_07 |
-| mixed stream (one 64-token zero-run block in 16) | reported | | 3.87 | `signoff run --only bench` at 79e67c4 |
+| clk_core at SS, setup WNS (5% OCV, 27 ps uncertainty) | 909 ps | revision A: +14.6 ps (est.), sign-off, routed, every mode | +5.4 ps (est.), whole sign-off run of `r17_post3`, every mode; flat timing of the same database misses by 20.7 ps (func, SS, `scan_in[28]` into slice 7, through the post-route ECO's repeater) | slice: tce_slice_07 at 14b2a28, again at ba0b867 and at 4942971; top: `r17_post3` (run linen_tce_17's ECO and three post-route rounds, flow at 1950cee), `signoff run` at 7a65fb6, `make flat-timing` at 7a65fb6 |
+| hold at FF (8 ps uncertainty) | met | revision A: +6.1 ps (est.), sign-off | +1.2 ps (est.), whole sign-off run of `r17_post3`, every mode and corner; flat timing -14.3 ps at FF (TNS -845.9 ps), all of it out of the slices | same |
+| zero-run pointer loop | one cycle | revision A: met (setup passes at sign-off; the loop touches no SRAM pin); +96.8 ps when placed; revision B not started | | tce_slice_06; `make slice-timing` at 889dc63 |
+| throughput, `FIGURE cycles_per_block` | top 2.0, slice 16 | 16.0 | 2.000 | `signoff run --only bench` at 79e67c4 and (top) 29b8e05, slice in tce_slice_07 |
+| mixed stream (one 64-token zero-run block in 16) | reported | | 3.87 | same |
 | eight-plane blocks (three beats) | reported | | 3.00 | same |
-| unaligned tiles | reported | 18 to 32 cycles a block | 3.00 | same |
-| cells | 22,000 a slice, 17,000 top | 41,753 at synthesis, 42,587 routed | 29,741 at synthesis | slice: tce_slice_06; top: sign-off's size check on linen_tce_10 at 79e67c4 |
+| unaligned tiles | reported | 18 to 32 cycles a block | 3.00 (one-line tiles) | same |
+| cells | 22,000 a slice, 17,000 top | 41,751 at synthesis, 42,587 routed | 29,741 at synthesis | slice: sign-off's size check at 4942971, routed tce_slice_06; top: sign-off's size check on linen_tce_10 at 79e67c4 |
 | SLVT share | at most 25% | 0% routed | 0% (44,353 cells: 13,116 LVT, 31,237 RVT); 0% in all (385,049 cells) | `flow/check_vt.py` on the sign-off netlists of the slice at ba0b867 and `r17_eco` |
-| utilization | slice starts at 48% | 48.0% at the start, 54% routed | 73% routed, slices counted as cells (118,615 um2) | `make slice-place` at 889dc63, tce_slice_05; top: `r17_eco` final report |
+| utilization | slice starts at 48% | 48.0% at the start, 54% routed | 73% routed, slices counted as cells (118,615 um2) | `flow/check_floorplan.py --routed` on the delivered slice at a028c3d; top: `r17_eco` final report |
 | top channels | at most 12 um, five a side | | 11.71 to 11.92 um | `make top-place` at 0478619 |
 | routing layers | slice M6, top M7 | M6 | M7 | flow settings, `flow/check_settings.py` |
 | static IR drop | 3% a rail (1% slice, 2% top) | 0.37% (VDD), 0.36% (VSS), sign-off | 1.58%, sign-off, M7 every 5.12 um and 2.0 um M9 straps | tce_slice_06, same in tce_slice_07; top: `r17_eco` whole sign-off run |
-| registers on both sides of a slice boundary | within 20 ps | 472 boundary registers within 20.2 ps at SS (229.8 to 250.0 ps) | missed: 89.2 ps at SS and 67.1 ps at FF at the worst pair in flat timing of `r17_post3` (slice 0's realigner into `g_ports[0]`, a register with a clock sink buffer from the ECO), every mode; slices 4.0 ps ahead of the spine's mean at SS (591.7 against 595.7 ps); run 17's ECO 89.1 ps, run 16's 73.2 ps | `r17_post3`, `make flat-timing` at 7a65fb6; slice views at ba0b867 |
-| port registers against the mean arrival | sign-off's bar (45 ps) | 16.4 ps | met: 30.0 ps at SS, sign-off's clocks check (clock slew 40.7 ps); run 16's ECO missed with 47.9 ps | tce_slice_07; top: `r17_eco` whole sign-off run |
-| port budgets | in 450, smem 400, tile 350, tex 320 ps, reg 2 ns | slice's own: 545 ps in, 500 ps out, met | met in sign-off's setup and output checks of `r16_eco` (worst `scan_out[30]` +18.4 ps at SS) and `r17_eco` (setup +5.4 ps); `signoff --early` passes | tce_slice_06, `make ci`; top: `r16_eco` and `r17_eco` whole sign-off runs |
+| registers on both sides of a slice boundary | within 20 ps | 472 boundary registers within 20.2 ps at SS (229.8 to 250.0 ps) | missed: 89.2 ps at SS and 67.1 ps at FF at the worst pair in flat timing of `r17_post3` (slice 0's realigner into `g_ports[0]`, a register with a clock sink buffer from the ECO), every mode | `r17_post3`, `make flat-timing` at 7a65fb6; slice views at ba0b867, the same from `make slice-abstract` at 570c70e |
+| port registers against the mean arrival | sign-off's bar (45 ps) | 16.4 ps | met: 30.0 ps at SS, sign-off's clocks check (clock slew 40.7 ps) | tce_slice_07; top: `r17_eco` whole sign-off run |
+| port budgets | in 450, smem 400, tile 350, tex 320 ps, reg 2 ns | slice's own: 545 ps in, 500 ps out, met (est.) | met (est.) in sign-off's setup and output checks of `r16_eco` (worst `scan_out[30]` +18.4 ps at SS) and `r17_eco` (setup +5.4 ps); `signoff --early` passes | tce_slice_06, `make ci`; top: `r16_eco` and `r17_eco` whole sign-off runs |
 
-The slice is signed off: its whole sign-off run ends in SIGNOFF PASS (run tce_slice_07; rebuilt from committed files at 3a5ff17 and again at ba0b867, with the same figures). The top's latest whole sign-off run (run linen_tce_17 after three rounds of the post-route ECO, `r17_post3`, at 7a65fb6) ends in SIGNOFF FAIL with 24 checks passed: on the design slack (setup +5.4 ps, hold +1.2 ps, every mode and corner), electrical, routing, LVS and DRC pass, and the one miss is clock slew at TT on 10 pins of one spine leaf (63.8 ps against 60 ps). Flat timing of the whole block, which the sign-off command does not run, still fails (setup into a slice, hold out of the slices at FF, skew across the slice boundary); it is open in `signoff/pending` and in the section below.
+The slice's revision A is signed off: its whole sign-off run ends in SIGNOFF PASS (run
+tce_slice_07; rebuilt from committed files at 3a5ff17, at ba0b867 and by `make slice-abstract` at
+570c70e, signed off again at 4942971, each time with the same figures). The top is not signed
+off. Its latest whole sign-off run (`r17_post3`, at 7a65fb6) ends in SIGNOFF FAIL with 24 checks
+passed: the one miss is clock slew at TT on 10 pins of one spine leaf (63.8 ps against 60 ps).
+Flat timing of the whole block, which the sign-off command does not run, fails (setup into a
+slice, hold out of the slices at FF, skew across the slice boundary). The top's LEF abstract and
+Liberty views (`make top-views`) have not been built on a routed top yet.
 
 ## What is closed and what is open
 
 Closed:
 
-- The slice: routed, with its GDS, LEF and timing views at SS, FF and TT; its whole sign-off run
-  passes all 28 checks (run tce_slice_07).
-- Both levels pass `signoff run --only lock,design,bench,coverage,mutants`, the top at 79e67c4;
-  `make ci` from a clean clone with an empty HOME was green in 14 minutes at 8fba6c9 and 12 at
-  af777dc.
-- The four-state reset simulation (`make reset-x`) finds no unknown control output at either level.
+- The slice, revision A: routed, with its GDS, LEF and timing views at SS, FF and TT; its whole
+  sign-off run passes all 28 checks (run tce_slice_07, again at 4942971). Its floorplan rules
+  after routing (`flow/check_floorplan.py --routed`: SRAM orientation and clearance, halo and
+  keep-out free of cells, pin sides and layers, chains) pass on the delivered database.
+- Both levels pass `signoff run --only lock,design,bench,coverage,mutants`, the top at 29b8e05;
+  `make ci` from a clean clone with an empty HOME was green in 13 minutes at 570c70e.
+- A write raised in the first three `clk_reg` cycles after a register reset is no longer lost
+  (29b8e05): the top bench's `reset_register` run writes and reads back CONTROL, SURFACE_BASE and
+  LINE_PITCH raised in each of those cycles after resets of 2, 3, 5 and 8 edges; it fails all 36
+  read-backs on the RTL before the fix.
+- The four-state reset simulation (`make reset-x`) finds no unknown control output at either level
+  (at 29b8e05).
 - The scan shift check passes every chain: the slice's four (run tce_slice_07,
   `make scan-flush-slice`) and the top's 39 on the sign-off netlist of `r10_eco`
   (`make scan-flush-top`).
-- The top's clock tree balances each slice and each mouth channel to the spine, and its global
-  route converges with no overflow (runs linen_tce_09 and 10).
-- RTL freeze is declared at 8e9e067; one change has followed, a third done register (79e67c4).
+- RTL freeze is declared at 8e9e067; two changes have followed, a third done register (79e67c4)
+  and the register-reset fix (29b8e05).
 
-Open (`signoff/pending` has the rows `linen_tce:clocks`, `linen_tce:routing` and `flat_timing`):
+Open (`signoff/pending` has the rows `linen_tce:clocks:slew/*/TT` (one row a mode),
+`flat_timing` and `revision_b`):
 
-- Run linen_tce_19 rebuilt the top with the post-route rounds' causes in their stages (slice hold
-  views, slice scan ports by mouth, via-column keep-outs at the bank-group mouths, clock-pin leaf
-  moves, long-wire repeaters; `runs/linen_tce_19.rst`): its ECO routed with setup +5.7 ps and 39
-  router violations, its post-route round met setup and hold in the flow (+5.9 ps, +2.8 ps at FF)
-  and left 400 router violations (flow figures; ECO at 1240ac0, round at b434b50; excerpts in
-  `runs/linen_tce_19_routed.txt`); neither had a whole sign-off run or flat timing, so the table's
-  top figures stay those of `r17_post3`, the latest whole sign-off run.
-
-- The top is not signed off: the whole sign-off run of `r17_post3` misses only clock slew at TT on
-  10 pins of one leaf (63.8 ps against 60 ps; `runs/linen_tce_17_post.rst`).
-- Run linen_tce_18 rebuilds the block from committed files: its ECO (`r18_eco`) repeats run 17's
-  figures to the routed report (setup +5.4 ps, hold -18.5 ps at FF, 14 router violations); its
-  four post-route rounds and whole sign-off were not run (`runs/linen_tce_18_rebuild.rst`).
+- Revision B (the escape token by ECO on the frozen slice) has not been started: no patch, RTL,
+  test, sign-off configuration or run.
+- The top is not signed off, and no layout of it holds the register-reset fix. Run linen_tce_20
+  (`r20`) lays it out again from 29b8e05 with the supply-column keep-outs along the whole
+  bank-group channels (a028c3d); its record is `runs/linen_tce_20.rst`. The whole sign-off at both
+  levels, the top's views and flat timing are still to run on it.
+- The latest whole sign-off run of the top (`r17_post3`) misses clock slew at TT on 10 pins of
+  one leaf (63.8 ps against 60 ps; `runs/linen_tce_17_post.rst`). Run linen_tce_19 rebuilt the top
+  with the post-route rounds' causes in their stages; its ECO routed with setup +5.7 ps and 39
+  router violations, and its post-route round met setup and hold in the flow (+5.9 ps, +2.8 ps
+  at FF) and left 400 router violations at the east channels' far ends (flow figures; ECO at
+  1240ac0, round at b434b50; `runs/linen_tce_19.rst`); neither had a whole sign-off run.
 - Flat timing of `r17_post3` fails: setup misses by 20.7 ps (`scan_in[28]` into slice 7), hold
-  -14.3 ps at FF out of the slices, and 89.2 ps of skew across a slice boundary at SS.
-- The post-route ECO's optional hold step for flat timing (`TOP_POST_FLAT_HOLD`) has not been run
-  on a routed database; the setup miss and the boundary skew have no fix yet.
+  -14.3 ps at FF out of the slices, and 89.2 ps of skew across a slice boundary at SS. The
+  post-route ECO's hold step for flat timing (`TOP_POST_FLAT_HOLD`) has not been run on a routed
+  database.
 - The slice's SRAM clearance is made by its ECO stage; the base floorplan (`macros.tcl`) still
   stacks the SRAMs flush.
-- Sizes: the slice synthesizes to 41,753 cells against the estimate's 22,000, the spine to
+- Sizes: the slice synthesizes to 41,751 cells against the estimate's 22,000, the spine to
   29,741 against 17,000. Nothing was padded or cut.
 - `SB_ENTRIES` is 27, the smallest count that keeps the rated stream at 2.0 cycles per block.
 - The interface's latest credit pulse that holds the rated rate (the third cycle after the word)
-  is not exercised (`doc/design_review.rst`, row 23).
+  is not exercised by a committed test; a bench copy with the pulse moved gave 2.000 cycles per
+  block in the third cycle and 2.348 in the fourth (`doc/design_review.rst`, row 23).
 
 The history of the runs, with the figures that later runs replaced, is in
 [`runs/history.rst`](runs/history.rst); the table of runs and each run's record are in
@@ -112,7 +143,9 @@ netlist, and the floorplan, scan and settings checks (`flow/check_floorplan.py`,
 check's own unit tests. Each of the project's own checks was seen to fail once on a bad input:
 `tests/reset_x/README.rst`, `tests/scan_flush/README.rst` (a cut chain), `flow/flat_timing/README.rst`
 (a missing SPEF, a link error, a skewed clock), `tests/cases/vt_slvt_heavy.v`, and for the
-floorplan and settings checks a copy with a moved SRAM, a 14 um channel and M8 as the top layer.
+floorplan and settings checks a copy with a moved SRAM, a 14 um channel and M8 as the top layer;
+`flow/check_floorplan.py --routed` fails (exit 1) on a copy of the delivered slice whose upper SRAM
+was moved down onto the lower one ("SRAMs 0.000 um apart").
 
 `make signoff` builds both levels to GDS and their views from a clean checkout. The top goes to
 its global route (`make top-grt`), through its ECO stage (`make top-eco TOP_ECO_SOURCE=5_1_grt`:
@@ -121,10 +154,12 @@ margin, long-wire repeaters, clock pins over 50 ps moved to a nearer leaf, the w
 again, and the LVT swap of drivers near their slew limit and of RVT cells on routed paths under
 5 ps of setup), and then through one post-route round on the routed database (`make top-post-eco`:
 port buffers, slew repeaters, hold delay cells, cells off the via stacks under the router's last
-violations, with only the touched nets routed again). The target then runs the sign-off command at
-each level with `--record`, then the scan, flat timing, reset, SLVT and floorplan checks. It takes
-hours, runs outside CI, and wants the whole machine: the ECO's router peaked at 46.2 GB at 10
-threads in run linen_tce_19. `TOP_DRT_END_ITER` bounds the router's passes (64 by default, 25 in
+violations, with only the touched nets routed again), and its LEF abstract and SS, FF and TT
+timing views are written from that round's database (`make top-views`). The target then runs the
+sign-off command at each level with `--record`, then the scan, flat timing, reset, SLVT and
+floorplan checks (the slice's on its delivered, routed database with `--routed`). It takes hours,
+runs outside CI, and wants the whole machine; every stage of the top runs at 8 threads, since the
+ECO's router peaked at 46.2 GB at 10 threads in run linen_tce_19. `TOP_DRT_END_ITER` bounds the router's passes (64 by default, 25 in
 `make signoff`). `TOP_POST_FLAT_HOLD` gives a post-route round the hold endpoints that flat timing
 lists (`from_slice_hold.tsv`), and `make top-regrid` rebuilds only the grid above M7 on a finished
 database. Scripts that the flow runs must not be edited while it runs.
