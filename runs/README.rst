@@ -395,3 +395,13 @@ The history that the README once carried is in ``history.rst``.
      -
      -
      - 4942971
+   * - linen_tce_20 (second try, r20)
+     - linen_tce
+     - placement, clock tree and global route with the register-reset fix; 69 gcells of overflow at the north-east corner; stopped before the ECO
+     - -157.8 (GR RC, before repair)
+     - -1,575
+     - -74.5 (GR RC)
+     - 69
+     -
+     -
+     - a028c3d

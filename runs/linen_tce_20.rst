@@ -38,4 +38,32 @@ this run's floorplan.
 Top, second try
 ---------------
 
-The same command from the floorplan's grid step at 02:49 UTC.
+The same command from the floorplan's grid step at 02:49 UTC. Detailed placement passed (358
+blockages, 0 taps under one); after placement repair setup +2.12 ps, after detailed placement
++29.57 ps (ideal clocks); ``flow/check_floorplan_top.py`` passes on ``3_place.odb``.
+
+==================================  ===================================================
+stage                               run linen_tce_20 (run linen_tce_19)
+==================================  ===================================================
+placement repair                    1,863 buffers in 806 nets, 772 cells resized
+clock tree                          mean arrival 591.6 ps SS, 373.3 ps FF (591.1, 372.4);
+                                    2,248 hold buffers (2,587)
+global route                        1,190,071 um; 69 gcells of overflow after 30 extra
+                                    iterations (none)
+before repair (GR RC)               setup -157.75 ps (TNS -1,574.79 ps), hold -74.47 ps
+                                    (-97.54, -1,905.04, -17.44)
+==================================  ===================================================
+
+Every overflowing gcell but one lies at the north-east corner, x 290 to 305 um and y 520 to 531
+um (``congestion.rpt``: 40 of 41 regions, M2, M4 and M6, horizontal), the far east end of the
+north bank-group channel where run 19's ECO router left 31 of its 39 violations; the other is at
+(300, 0) um. The nets there are group 0's ``smem_data`` output registers, their input inverters and
+the buffers to the pins. Read on ``3_place.odb``: the cells in the channel's last 20 um cover 51%
+of its area at mouth 0 against 36% at mouths 1, 3 and 4, and there 288 repair buffers (``place*``)
+and 62 long-wire repeaters (``wire*``) stand where each other mouth has about 145 output port
+buffers (``output*``) at the die's edge: ``smem_data[20]``'s pin is driven by a BUFx3 at x =
+292.7 um, 13 um from the edge, where group 1's ``smem_data[148]`` is driven by a BUFx2 at 305.0
+um. The blockages and the rows of the four channels' far ends are alike (the same eight columns
+over x 283 to 300 um, 41 to 44 rows), so the windows alone do not explain the difference; why
+group 0's port buffers were replaced and moved was not found. The run was stopped after its global
+route, before the ECO: with overflow at that corner its router would meet run 19's hotspot again.
