@@ -33,8 +33,8 @@ slices; flat timing, which times the slices' own netlists and parasitics, is the
 paths. Estimates are marked (est.) below.
 
 The top's layouts were made from the RTL before the register-reset fix (29b8e05), which changes
-two enable flops of the spine's reset block; run linen_tce_20 lays the top out again from it and
-had not reached sign-off (Open, below). The top's rows that cite `r17_eco` (SLVT share,
+two enable flops of the spine's reset block; run linen_tce_20 laid the top out again from it to
+its global route and was stopped there (Open, below). The top's rows that cite `r17_eco` (SLVT share,
 utilization, IR drop, port registers, port budgets) hold that run's figures: the whole sign-off
 run of `r17_post3` passed its IR, port-skew and output checks, but its own figures for them were
 lost with its build folder and are not restated here, and SLVT share and utilization were not
@@ -96,9 +96,13 @@ Open (`signoff/pending` has the rows `linen_tce:clocks:slew/*/TT` (one row a mod
 - Revision B (the escape token by ECO on the frozen slice) has not been started: no patch, RTL,
   test, sign-off configuration or run.
 - The top is not signed off, and no layout of it holds the register-reset fix. Run linen_tce_20
-  (`r20`) lays it out again from 29b8e05 with the supply-column keep-outs along the whole
-  bank-group channels (a028c3d); its record is `runs/linen_tce_20.rst`. The whole sign-off at both
-  levels, the top's views and flat timing are still to run on it.
+  (`r20`, flow at a028c3d) laid it out from 29b8e05 with the supply-column keep-outs along the
+  whole bank-group channels, through placement and the clock tree to its global route, which left
+  69 gcells of overflow at the far east end of the north bank-group channel, the hotspot of run
+  19's router; there the cells cover 51% of the channel's end against 36% at the other mouths,
+  and the cause is not yet found (`runs/linen_tce_20.rst`). It was stopped before the ECO; the
+  ECO, the post-route round, the top's views, the whole sign-off and flat timing are still to
+  run on a layout with the fix.
 - The latest whole sign-off run of the top (`r17_post3`) misses clock slew at TT on 10 pins of
   one leaf (63.8 ps against 60 ps; `runs/linen_tce_17_post.rst`). Run linen_tce_19 rebuilt the top
   with the post-route rounds' causes in their stages; its ECO routed with setup +5.7 ps and 39
