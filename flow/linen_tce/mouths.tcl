@@ -28,6 +28,13 @@ proc mouth_start {die pin_box inset step} {
   return [list [expr { [$die xMax] - $inset }] $y [expr { -$step }] 0]
 }
 
+# Timing-driven global placement buffers the wires that it leaves long and keeps those buffers: in
+# run linen_tce_20 it had left group 0's output chains by mouth 1, 130 um south of their pins, and
+# 288 of its buffers and 62 long-wire repeaters came along into the north channel's far end, where
+# the cells then covered 51% of the area against 36% at the other mouths, and the global route
+# overflowed. Only the cell that drives the pin (the port buffer) is kept; every other buffer of
+# the chain is removed, and the chain is short once it stands beside its pin.
+set chain_buffers {}
 foreach bterm [$block getBTerms] {
   set name [$bterm getName]
   if { [$bterm getIoType] ne "OUTPUT" || ![regexp {^(smem|tile|tex)_} $name] } {
@@ -48,6 +55,11 @@ foreach bterm [$block getBTerms] {
     if { $driver eq "NULL" || [[$driver getMaster] isBlock] } {
       break
     }
+    if { $depth > 0 && [regexp {^BUF} [[$driver getMaster] getName]] } {
+      lappend chain_buffers $driver
+      set net [[$driver findITerm A] getNet]
+      continue
+    }
     $driver setLocation $x $y
     $driver setPlacementStatus PLACED
     incr moved
@@ -65,6 +77,18 @@ foreach bterm [$block getBTerms] {
     set net [[lindex $inputs 0] getNet]
   }
 }
+
+# remove_buffers strips every buffer when a name matches nothing, so the count is checked.
+set chain_buffers [lsort -unique $chain_buffers]
+set before [llength [get_cells -hierarchical *]]
+if { [llength $chain_buffers] } {
+  remove_buffers {*}[lmap buffer $chain_buffers {$buffer getName}]
+}
+set removed [expr { $before - [llength [get_cells -hierarchical *]] }]
+if { $removed != [llength $chain_buffers] } {
+  utl::error FLW 1003 "remove_buffers took $removed cells for [llength $chain_buffers] output chain buffers."
+}
+utl::info FLW 1004 "Output chains: removed $removed buffers between the registers and their port buffers."
 
 # Each register that captures an east input, with the buffers between it and its pin, is moved
 # beside its pin as well, or global placement may leave it deep in the spine (run linen_tce 06:

@@ -16,12 +16,12 @@ set_clock_latency -source 0 [all_clocks]
 
 set corner $::env(CORNERS)
 foreach clock {clk_core clk_reg} {
-  utl::info FLW 960 [format "Mean clock arrival at the registers of %s, %s: %.1f ps." \
+  utl::info FLW 1000 [format "Mean clock arrival at the registers of %s, %s: %.1f ps." \
     $clock $corner [mean_clock_arrival $clock]]
 }
 write_timing_model -library_name linen_tce_$corner $::env(RESULTS_DIR)/linen_tce_$corner.lib
 if {![file exists $::env(RESULTS_DIR)/linen_tce_$corner.lib]} {
-  utl::error FLW 961 "No timing view written for the $corner corner."
+  utl::error FLW 1001 "No timing view written for the $corner corner."
 }
 write_abstract_lef -bloat_occupied_layers $::env(RESULTS_DIR)/linen_tce.lef
-utl::info FLW 962 "Wrote linen_tce_$corner.lib and linen_tce.lef in $::env(RESULTS_DIR)."
+utl::info FLW 1002 "Wrote linen_tce_$corner.lib and linen_tce.lef in $::env(RESULTS_DIR)."
