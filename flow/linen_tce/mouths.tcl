@@ -35,6 +35,7 @@ proc mouth_start {die pin_box inset step} {
 # overflowed. Only the cell that drives the pin (the port buffer) is kept; every other buffer of
 # the chain is removed, and the chain is short once it stands beside its pin.
 set chain_buffers {}
+set resized 0
 foreach bterm [$block getBTerms] {
   set name [$bterm getName]
   if { [$bterm getIoType] ne "OUTPUT" || ![regexp {^(smem|tile|tex)_} $name] } {
@@ -59,6 +60,14 @@ foreach bterm [$block getBTerms] {
       lappend chain_buffers $driver
       set net [[$driver findITerm A] getNet]
       continue
+    }
+    # The port buffer goes back to the size that buffer_ports gives (BUFx2): global placement's
+    # repair sized group 0's up to BUFx16f for the long wires that the move leaves short, and
+    # repair resizes it again where the pin's load asks for more.
+    if { $depth == 0 && [regexp {^BUF} [[$driver getMaster] getName]] \
+         && [[$driver getMaster] getName] ne "BUFx2_ASAP7_75t_R" } {
+      replace_cell [get_cells [$driver getName]] BUFx2_ASAP7_75t_R
+      incr resized
     }
     $driver setLocation $x $y
     $driver setPlacementStatus PLACED
@@ -88,7 +97,7 @@ set removed [expr { $before - [llength [get_cells -hierarchical *]] }]
 if { $removed != [llength $chain_buffers] } {
   utl::error FLW 1003 "remove_buffers took $removed cells for [llength $chain_buffers] output chain buffers."
 }
-utl::info FLW 1004 "Output chains: removed $removed buffers between the registers and their port buffers."
+utl::info FLW 1004 "Output chains: removed $removed buffers between the registers and their port buffers, $resized port buffers back to BUFx2."
 
 # Each register that captures an east input, with the buffers between it and its pin, is moved
 # beside its pin as well, or global placement may leave it deep in the spine (run linen_tce 06:
