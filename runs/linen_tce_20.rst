@@ -64,6 +64,10 @@ and 62 long-wire repeaters (``wire*``) stand where each other mouth has about 14
 buffers (``output*``) at the die's edge: ``smem_data[20]``'s pin is driven by a BUFx3 at x =
 292.7 um, 13 um from the edge, where group 1's ``smem_data[148]`` is driven by a BUFx2 at 305.0
 um. The blockages and the rows of the four channels' far ends are alike (the same eight columns
-over x 283 to 300 um, 41 to 44 rows), so the windows alone do not explain the difference; why
-group 0's port buffers were replaced and moved was not found. The run was stopped after its global
-route, before the ECO: with overflow at that corner its router would meet run 19's hotspot again.
+over x 283 to 300 um, 41 to 44 rows), so the windows alone do not explain the difference. Traced on
+``3_3_place_gp.odb``: timing-driven global placement had left group 0's output chains by mouth 1
+(``smem_data[100]``'s inverter at (273.2, 398.0) um, 130 um south of its pin) and buffered those
+wires, with BUFx12f and BUFx16f port buffers; mouths.tcl then moved every cell of each chain,
+those buffers too, beside the pins. The run was stopped after its global route, before the ECO:
+with overflow at that corner its router would meet run 19's hotspot again. Run linen_tce_21 starts
+again from this run's global placement with the chains' extra buffers removed.

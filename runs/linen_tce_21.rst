@@ -1,0 +1,18 @@
+Run linen_tce_21: the output chains without global placement's buffers
+========================================================================
+
+Variant ``r21``, started from run linen_tce_20's global placement (``3_3_place_gp.odb``, the same
+RTL and flow up to that stage), with mouths.tcl at 395a9cf and f3441e9: before each east or south
+output chain moves beside its pin, the buffers that timing-driven global placement left in it are
+removed, except the one that drives the pin, and that port buffer goes back to BUFx2. The stages
+are those of ``make top-grt TOP_VARIANT=r21 TOP_CORES=8`` from placement repair on.
+
+Placement
+---------
+
+mouths.tcl removed 1,146 chain buffers and set 674 port buffers back to BUFx2 (FLW-1004); the
+repair that follows inserted 1,871 buffers in 806 nets (run 20: 1,863) and left setup at +2.12 ps
+on placement parasitics, as in run 20. Read on ``3_4_place_resized.odb`` (before detailed
+placement), the cells in the last 20 um of each bank-group channel now cover 34%, 33%, 33% and
+34% of the area at mouths 0, 1, 3 and 4, where run 20 had 51% at mouth 0 and 35 to 36% at the
+others; the first of the two changes alone gave 40% at mouth 0.

@@ -99,10 +99,14 @@ Open (`signoff/pending` has the rows `linen_tce:clocks:slew/*/TT` (one row a mod
   (`r20`, flow at a028c3d) laid it out from 29b8e05 with the supply-column keep-outs along the
   whole bank-group channels, through placement and the clock tree to its global route, which left
   69 gcells of overflow at the far east end of the north bank-group channel, the hotspot of run
-  19's router; there the cells cover 51% of the channel's end against 36% at the other mouths,
-  and the cause is not yet found (`runs/linen_tce_20.rst`). It was stopped before the ECO; the
-  ECO, the post-route round, the top's views, the whole sign-off and flat timing are still to
-  run on a layout with the fix.
+  19's router, where the cells covered 51% of the channel's end against 36% at the other mouths
+  (`runs/linen_tce_20.rst`). It was stopped before the ECO. The cause: global placement had
+  left group 0's output chains by mouth 1 and buffered them, and the move to the pins took those
+  buffers along. Run linen_tce_21 (`r21`) starts again from that global placement with the
+  chains' extra buffers removed and the port buffers back to BUFx2 (395a9cf, f3441e9): the
+  channels' far ends then hold 33 to 34% cell area at every mouth (`runs/linen_tce_21.rst`). The
+  ECO, the post-route round, the top's views, the whole sign-off and flat timing are still to run
+  on a layout with the fix.
 - The latest whole sign-off run of the top (`r17_post3`) misses clock slew at TT on 10 pins of
   one leaf (63.8 ps against 60 ps; `runs/linen_tce_17_post.rst`). Run linen_tce_19 rebuilt the top
   with the post-route rounds' causes in their stages; its ECO routed with setup +5.7 ps and 39
