@@ -16,3 +16,24 @@ on placement parasitics, as in run 20. Read on ``3_4_place_resized.odb`` (before
 placement), the cells in the last 20 um of each bank-group channel now cover 34%, 33%, 33% and
 34% of the area at mouths 0, 1, 3 and 4, where run 20 had 51% at mouth 0 and 35 to 36% at the
 others; the first of the two changes alone gave 40% at mouth 0.
+
+Clock tree and global route
+---------------------------
+
+==================================  ===================================================
+stage                               run linen_tce_21 (run linen_tce_20)
+==================================  ===================================================
+detailed placement                  setup +20.38 ps, ideal clocks (+29.57)
+clock tree                          mean arrival 595.0 ps SS, 375.2 ps FF (591.6, 373.3);
+                                    2,305 hold buffers (2,248); setup +8.62 ps, hold
+                                    +6.86 ps after the tree's repair
+global route                        1,171,177 um, no overflow (1,190,071 um, 69 gcells)
+before repair (GR RC)               setup -75.89 ps (TNS -380.28 ps), hold -32.50 ps
+                                    (-157.75, -1,574.79, -74.47)
+==================================  ===================================================
+
+The global route converges with no overflow on any layer (congestion report after 30 extra
+iterations: 0 / 0 / 0), so the cause of run 20's overflow is mended at its stage. The repair on
+global-route parasitics was still running when this record was written; its figures, the ECO,
+the post-route round and the sign-off of this layout are not yet run, and the run ends with the
+session that ran it.
