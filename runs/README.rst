@@ -407,10 +407,10 @@ The history that the README once carried is in ``history.rst``.
      - a028c3d
    * - linen_tce_21 (r21, from run 20's global placement)
      - linen_tce
-     - output chains without global placement's buffers; channel ends at 33 to 34% cell area; global route with no overflow, then stopped in its repair
-     - -75.9 (GR RC, before repair)
-     - -380
-     - -32.5 (GR RC)
+     - output chains without global placement's buffers; channel ends at 33 to 34% cell area; global route with no overflow and its repair; ECO not run
+     - -24.5 (GR RC, after repair)
+     - -47
+     - -16.0 (GR RC)
      - 0
      -
      -

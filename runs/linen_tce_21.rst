@@ -30,10 +30,14 @@ clock tree                          mean arrival 595.0 ps SS, 375.2 ps FF (591.6
 global route                        1,171,177 um, no overflow (1,190,071 um, 69 gcells)
 before repair (GR RC)               setup -75.89 ps (TNS -380.28 ps), hold -32.50 ps
                                     (-157.75, -1,574.79, -74.47)
+after repair (GR RC)                setup -24.48 ps (TNS -47.20 ps), hold -16.01 ps
+                                    (run 18: -26.33, -59.81, -11.83; run 19: -363.14,
+                                    -539.49, -15.15)
 ==================================  ===================================================
 
 The global route converges with no overflow on any layer (congestion report after 30 extra
-iterations: 0 / 0 / 0), so the cause of run 20's overflow is mended at its stage. The repair on
-global-route parasitics was still running when this record was written; its figures, the ECO,
-the post-route round and the sign-off of this layout are not yet run, and the run ends with the
-session that ran it.
+iterations: 0 / 0 / 0), so the cause of run 20's overflow is mended at its stage, and the stage
+ended (``5_1_grt.odb``, about 1 h 40 min from placement repair at 8 threads) with setup and hold
+close to run 18's at the same point, whose ECO then met setup on global-route parasitics. The
+ECO, the post-route round, the views and the sign-off of this layout were not run: the ECO takes
+about 100 minutes and would not have ended within the session.

@@ -105,9 +105,9 @@ Open (`signoff/pending` has the rows `linen_tce:clocks:slew/*/TT` (one row a mod
   buffers along. Run linen_tce_21 (`r21`) starts again from that global placement with the
   chains' extra buffers removed and the port buffers back to BUFx2 (395a9cf, f3441e9): the
   channels' far ends then hold 33 to 34% cell area at every mouth, and its global route has no
-  overflow (setup -75.9 ps before repair on global-route parasitics, against run 20's -157.8 ps;
-  `runs/linen_tce_21.rst`). The repair after it, the ECO, the post-route round, the top's views,
-  the whole sign-off and flat timing are still to run on a layout with the fix.
+  overflow (setup -75.9 ps before repair on global-route parasitics, against run 20's -157.8 ps,
+  and -24.5 ps, hold -16.0 ps after it; `runs/linen_tce_21.rst`). The ECO, the post-route round,
+  the top's views, the whole sign-off and flat timing are still to run on a layout with the fix.
 - The latest whole sign-off run of the top (`r17_post3`) misses clock slew at TT on 10 pins of
   one leaf (63.8 ps against 60 ps; `runs/linen_tce_17_post.rst`). Run linen_tce_19 rebuilt the top
   with the post-route rounds' causes in their stages; its ECO routed with setup +5.7 ps and 39
