@@ -37,7 +37,7 @@ after repair (GR RC)                setup -24.48 ps (TNS -47.20 ps), hold -16.01
 
 The global route converges with no overflow on any layer (congestion report after 30 extra
 iterations: 0 / 0 / 0), so the cause of run 20's overflow is mended at its stage, and the stage
-ended (``5_1_grt.odb``, about 1 h 40 min from placement repair at 8 threads) with setup and hold
+ended (``5_1_grt.odb``, about 1 h 30 min from placement repair at 8 threads) with setup and hold
 close to run 18's at the same point, whose ECO then met setup on global-route parasitics. The
 ECO, the post-route round, the views and the sign-off of this layout were not run: the ECO takes
 about 100 minutes and would not have ended within the session.
