@@ -41,3 +41,7 @@ ended (``5_1_grt.odb``, about 1 h 30 min from placement repair at 8 threads) wit
 close to run 18's at the same point, whose ECO then met setup on global-route parasitics. The
 ECO, the post-route round, the views and the sign-off of this layout were not run: the ECO takes
 about 100 minutes and would not have ended within the session.
+
+The picture of this global route's placement density is ``doc/images/linen_tce_r21_global_route.png``
+(``flow/common/save_image.tcl`` with ``IMAGE_DENSITY``), and the log's congestion and repair lines
+are in ``runs/linen_tce_21_global_route.txt``.

@@ -12,7 +12,10 @@ SRAMs, sixteen in all.
 
 Top, routed, wires only: run linen_tce_19's post-route round (`r19_post`, flow at b434b50), which
 the router left with 400 violations at the east channels' far ends; the slices are drawn as
-outlines. The other pictures are in [`doc/images/`](doc/images/).
+outlines. It is the latest routed top, made before the register-reset fix. The latest layout,
+run linen_tce_21's global route with the fix (placement density, flow at f3441e9), is
+[`doc/images/linen_tce_r21_global_route.png`](doc/images/linen_tce_r21_global_route.png); the
+other pictures are in [`doc/images/`](doc/images/).
 
 The specification is `doc/plan.rst`, the ports and registers are in `doc/interface.rst`, and the
 review of the plan is in `doc/design_review.rst`.
@@ -32,9 +35,9 @@ left out), so every timing figure of the top is an estimate for the paths into a
 slices; flat timing, which times the slices' own netlists and parasitics, is the check of those
 paths. Estimates are marked (est.) below.
 
-The top's layouts were made from the RTL before the register-reset fix (29b8e05), which changes
-two enable flops of the spine's reset block; run linen_tce_20 laid the top out again from it to
-its global route and was stopped there (Open, below). The top's rows that cite `r17_eco` (SLVT share,
+The top's routed layouts, whose figures the table gives, were made from the RTL before the
+register-reset fix (29b8e05), which changes two enable flops of the spine's reset block; runs
+linen_tce_20 and 21 laid the top out again from it to its global route only (Open, below). The top's rows that cite `r17_eco` (SLVT share,
 utilization, IR drop, port registers, port budgets) hold that run's figures: the whole sign-off
 run of `r17_post3` passed its IR, port-skew and output checks, but its own figures for them were
 lost with its build folder and are not restated here, and SLVT share and utilization were not
