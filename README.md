@@ -52,7 +52,7 @@ measured on it.
 | mixed stream (one 64-token zero-run block in 16) | reported | | 3.87 | same |
 | eight-plane blocks (three beats) | reported | | 3.00 | same |
 | unaligned tiles | reported | 18 to 32 cycles a block | 3.00 (one-line tiles) | same |
-| cells | 22,000 a slice, 17,000 top | 41,751 at synthesis, 42,587 routed | 29,741 at synthesis | slice: sign-off's size check at 4942971, routed tce_slice_06; top: sign-off's size check on linen_tce_10 at 79e67c4 |
+| cells | 22,000 a slice, 17,000 top | 41,751 at synthesis, 42,587 routed | 29,750 at synthesis with the register-reset fix (29,741 before it) | slice: sign-off's size check at 4942971, routed tce_slice_06; top: the flow's synthesis report of run linen_tce_20 (RTL at 29b8e05), before it sign-off's size check on linen_tce_10 at 79e67c4 |
 | SLVT share | at most 25% | 0% routed | 0% (44,353 cells: 13,116 LVT, 31,237 RVT); 0% in all (385,049 cells) | `flow/check_vt.py` on the sign-off netlists of the slice at ba0b867 and `r17_eco` |
 | utilization | slice starts at 48% | 48.0% at the start, 54% routed | 73% routed, slices counted as cells (118,615 um2) | `flow/check_floorplan.py --routed` on the delivered slice at a028c3d; top: `r17_eco` final report |
 | top channels | at most 12 um, five a side | | 11.71 to 11.92 um | `make top-place` at 0478619 |
@@ -124,7 +124,7 @@ Open (`signoff/pending` has the rows `linen_tce:clocks:slew/*/TT` (one row a mod
 - The slice's SRAM clearance is made by its ECO stage; the base floorplan (`macros.tcl`) still
   stacks the SRAMs flush.
 - Sizes: the slice synthesizes to 41,751 cells against the estimate's 22,000, the spine to
-  29,741 against 17,000. Nothing was padded or cut.
+  29,750 against 17,000. Nothing was padded or cut.
 - `SB_ENTRIES` is 27, the smallest count that keeps the rated stream at 2.0 cycles per block.
 - The interface's latest credit pulse that holds the rated rate (the third cycle after the word)
   is not exercised by a committed test; a bench copy with the pulse moved gave 2.000 cycles per
