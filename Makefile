@@ -12,16 +12,18 @@ include flow/linen_tce.mk
 include flow/checks.mk
 include flow/scan_flush.mk
 include flow/flat_timing.mk
+include flow/revision_b.mk
 
 # CONTINUOUS INTEGRATION
-# The test command: function checks of both levels, the model's own tests, the four-state
-# reset check, the slice through global placement with its gate, and the early sign-off.
+# The test command: function checks of both levels and of the slice's revision B, the model's
+# own tests, the four-state reset check, the slice through global placement with its gate, and the
+# early sign-off.
 CI_CORES ?= 6
 SLICE_CI = build/orfs/results/asap7/tce_slice/ci
 
-.PHONY: ci-model ci-function ci-slice ci-top
+.PHONY: ci-model ci-function ci-revision-b ci-slice ci-top
 
-ci: ci-model reset-x check-vt-bad scan-flush-unit ci-function ci-slice ci-top
+ci: ci-model reset-x check-vt-bad scan-flush-unit ci-function ci-revision-b ci-slice ci-top
 
 ci-model:
 	python3 tests/test_model.py
@@ -29,6 +31,9 @@ ci-model:
 ci-function:
 	signoff run signoff/tce_slice.toml --only lock,design,bench,coverage,mutants -j $(CI_CORES) --out build/signoff/ci_tce_slice
 	signoff run signoff/linen_tce.toml -D slice_stage=ports --only lock,design,bench,coverage,mutants -j $(CI_CORES) --out build/signoff/ci_linen_tce
+
+ci-revision-b: revision-b
+	signoff run signoff/tce_slice_b.toml --only lock,design,bench,coverage,mutants -j $(CI_CORES) --out build/signoff/ci_tce_slice_b
 
 ci-slice:
 	$(MAKE) -j1 slice-gpl-check SLICE_VARIANT=ci

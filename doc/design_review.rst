@@ -4,7 +4,9 @@ Linen-TCE design review
 Each row is a case that failed against the first plan, worked through concretely. Rows 1 to 15
 come from the review of the plan before design work, rows 16 to 19 from a second review of
 its reset and ordering rules, and rows 20 to 24 from a review of the crossbar, done report and
-scoreboard as changed for the top's timing (RTL at 8e9e067). The Linen-TCE plan and the Linen-TCE interface carry every fix.
+scoreboard as changed for the top's timing (RTL at 8e9e067). Row 25 was found by the directed
+check of the first revision B patch, and rows 26 to 30 come from a review of the revision B text of
+the plan. The Linen-TCE plan and the Linen-TCE interface carry every fix.
 
 .. csv-table::
    :header: "#", "Failing case", "Severity", "Fix, or reason for none", "Test or run"
@@ -106,3 +108,30 @@ scoreboard as changed for the top's timing (RTL at 8e9e067). The Linen-TCE plan 
    cycles per block with the pulse in the third cycle and 2.348 in the fourth"
    24, "The plan's chains of about 1,050 spine and 1,100 slice flops are stale.", minor, "The plan
    gives the stitched lengths.", "``make scan-flush-top``, ``make scan-flush-slice``"
+   25, "An escape reaches up to eight assembly rows, and the fill stall covers the three that a run
+   reaches. A one-token block after a block whose rows are not yet sent marks those rows, and they
+   go to staging with the earlier block's values.", serious, "Revision B holds the registered fill
+   while a row that it reaches is pending and not being cleared, and the decoder stalls with
+   it.", "``tce_slice_tb +test=escape`` on revision B (one-token blocks after blocks with a value in
+   every row); the first patch, without the hold, failed the case with 1,805 errors"
+   26, "The plan's only way to hold the pointer was the reserved code's leg of the final select,
+   which revision B gives to pointer + 8, so the fill stall and the new hold would have no
+   hold.", serious, "The plan states that the pointer loads through an enable behind the select
+   in both revisions, reached by every stall from registers.", "``tce_slice_tb +test=grants`` and
+   ``+test=escape`` on revision B"
+   27, "The ECO budget rested on the difference of two generic synthesis totals, a net count that
+   bounds the added cells from below and gives no moved cells.", serious, "The plan says so, and
+   the count against 400 cells is left to the ECO on the routed database.", "none yet: the ECO on
+   the database has not been written"
+   28, "Tying the two flops of code bit 1 low would misreport errors 2 and 6 if the registers
+   carried every format's codes.", minor, "Both carry zero-run codes only (1, 3, 4, 5). The flops
+   stay, inputs tied low, as the clock tree and chains are frozen.", "revision B's function checks
+   (``signoff run signoff/tce_slice_b.toml --only lock,design,bench,coverage,mutants``)"
+   29, "Pending was not defined. Read as holding unsent values, a literal followed by an escape of
+   63 zeros in the same block waits on its own row 0 and hangs.", minor, "A row is pending from the
+   fill that completes it until its clear lands.", "``tce_slice_tb +test=escape`` on revision B
+   (a literal then an escape of 63 zeros)"
+   30, "A held fill released at the edge where the last clear lands marks that row at the same edge
+   as the clear, and the row is lost unless the mark wins.", minor, "The plan states that the mark
+   wins.", "``tce_slice_tb +test=escape`` on revision B (one-token blocks back to back, every word
+   checked, 16.000 cycles a block)"

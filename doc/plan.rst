@@ -69,8 +69,9 @@ escape (revision B)    1, 1        6-bit c       c + 1 zeros      8
 =====================  ==========  ============  ===============  ====
 
 The block ends when exactly 64 values have been produced, and later bits are ignored. The RTL
-implements revision A. Revision B is to be applied by an ECO on the frozen slice database, with the
-escape token as its only change; it has not been started.
+implements revision A. Revision B is a patch of the slice's RTL and bench (``make revision-b``
+builds both in copies), to be applied to the frozen slice database by a functional ECO. The patch
+and its bench exist; the ECO on the database has not been written.
 
 Tiles and addresses
 -------------------
@@ -257,12 +258,14 @@ pipelined. We restructure it at the cost of one idle cycle per zero-run block.
 
 - The sums of the pointer and each token length (pointer + 17 and pointer + 6) are formed from the
   pointer register in parallel with the window select that exposes the two code bits. The code then
-  picks a sum, or holds the pointer on the reserved code.
+  picks a sum, or holds the pointer on the reserved code (revision A).
 - The literal value and the run count come from one 17-bit rotation at the pointer, which lies
   outside the loop.
 - The end of block (output index plus count reaching 64) is registered, so the pointer reloads for
   the next block one cycle later. That idle cycle writes nothing and raises no error.
 - The window is two 64-bit halves, refilled from the input slot as the pointer leaves them.
+- The pointer loads only when the decoder advances, through an enable mux behind the final select.
+  Every stall reaches that enable from registers, in both revisions.
 
 The loop is then the pointer's fan-out, a seven-level 128-to-1 select of two bits and a three-way
 select. We place the decoder beside the staging read pins, so the loop and the realigner's read
@@ -273,10 +276,29 @@ of 64 (1.6%), and blocks of up to 15 tokens lose nothing, as staging takes 16 cy
 area is two constant adders of 7 bits, the final select and the end register, a few dozen cells in
 all. The 17-bit rotation is needed in any form of the decoder.
 
-Revision B adds the sum pointer + 8 and a fourth leg to the final select, and takes the 6-bit count
-from the same rotation. The output index and the end compare widen by one bit. This is about 80
-gates and two flops. We keep cell density near the zero-run decoder below the slice's average, so
-that the ECO legalizes within the 400 slice cells that may be added or moved. The slice's routed
+Revision B adds the sum pointer + 8, which the code ``1, 1`` selects in place of the held pointer,
+and takes the 6-bit count from the same rotation. The end compare stays at 6 bits, since it compares
+the count with 63 less the output index, and the fill end was already 7 bits wide. No flop is added.
+Error code 3 no longer occurs. The decoder's ``finish_code`` and the assembly buffer's
+``record_code`` carry zero-run codes only (1, 3, 4 and 5), in which bit 1 is set by code 3 alone, so
+both flops of that bit hold 0. The ECO keeps them with their inputs tied low, because removing them
+would change the clock tree's sinks and the scan chains, which stay frozen.
+
+A row of the assembly buffer is pending from the fill that completes it until its clear lands,
+after staging has taken it. Rows of the block in progress are therefore not pending until complete.
+An escape reaches up to eight rows, where a run reaches three. The fill stall covers only those
+three, so an escape could mark rows that the previous block has not yet sent, and those rows would
+keep the previous block's values. In revision B the registered fill is therefore held while any row
+it reaches is still pending and not being cleared, and the decoder stalls with it. The hold comes
+from registers alone and reaches the pointer through the same enable as the other stalls. It
+releases at the edge where the last clear lands, and at that edge the new mark wins over the clear.
+This keeps one-token blocks at staging's 16 cycles (``tce_slice_tb +test=escape`` on revision B
+gives 16.000 for 15 such pairs).
+
+Yosys's generic synthesis of the decoder with its assembly buffer gives 4,845 cells for revision A
+and 4,933 for revision B. That is a net count in generic cells, so it bounds the cells added from
+below and says nothing of the cells moved. The count against the limit of 400 added or moved slice
+cells comes from the ECO on the routed database, which has not been written. The slice's routed
 timing is to report the loop's slack in both revisions; only revision A's exists.
 
 Floorplan
@@ -456,7 +478,9 @@ code  failing case                                                      format
 
 - The first error found wins. The beat count is checked first, then the format's own checks.
 - Zero-run tokens are checked in payload order. Within one token the reserved code comes first
-  (when both code bits lie inside the payload), then the payload bound, then the value count.
+  (when both code bits lie inside the payload), then the payload bound, then the value count. In
+  revision B an escape is checked against the payload bound for all its 8 bits first, then against
+  the value count.
 - Overruns (codes 4 and 5) are errors in both revisions.
 - Beats beyond the fourth are accepted and dropped, and the slice's beat counter saturates.
 - A block with an error writes nothing and is reported in order with ``tile_error`` = 1.

@@ -24,6 +24,11 @@ ADDRESS_MASK = (1 << ADDRESS_BITS) - 1
 ONE_LINE = 0
 TWO_LINES = 1
 
+# FORMAT REVISIONS
+REVISION_A = "A"
+REVISION_B = "B"
+REVISIONS = (REVISION_A, REVISION_B)
+
 # ZERO-RUN TOKENS
 LITERAL = "literal"
 RUN = "run"
@@ -112,7 +117,13 @@ def decode_bit_plane(payload, length):
     return values
 
 
-def decode_zero_run(payload, length, revision="A"):
+def check_revision(revision):
+    if revision not in REVISIONS:
+        raise ValueError("unknown format revision %r" % (revision,))
+
+
+def decode_zero_run(payload, length, revision=REVISION_A):
+    check_revision(revision)
     size = (length + 1) * 8
     values = []
     pointer = 0
@@ -135,7 +146,7 @@ def decode_zero_run(payload, length, revision="A"):
         if bits(payload, pointer + 1, 1) == 0:
             token_bits = 6
             zeros = bits(payload, pointer + 2, 4) + 1
-        elif revision == "A":
+        elif revision == REVISION_A:
             raise FormatError(RESERVED_CODE_ERROR)
         else:
             token_bits = 8
@@ -161,7 +172,8 @@ class Decoded:
         return self.code != 0
 
 
-def decode_block(meta, beats, revision="A"):
+def decode_block(meta, beats, revision=REVISION_A):
+    check_revision(revision)
     fields = unpack_meta(meta)
     if len(beats) != beats_for_length(fields.length):
         return Decoded(None, BEAT_COUNT_ERROR)
@@ -321,7 +333,7 @@ class Memory:
 
 
 # SLICE
-def slice_block(meta, beats, addr0, addr1, shape, revision="A"):
+def slice_block(meta, beats, addr0, addr1, shape, revision=REVISION_A):
     decoded = decode_block(meta, beats, revision)
     if decoded.error:
         return decoded.code, []
@@ -354,7 +366,8 @@ class TileStatus:
 
 
 class Engine:
-    def __init__(self, revision="A"):
+    def __init__(self, revision=REVISION_A):
+        check_revision(revision)
         self.revision = revision
         self.working = RegisterSet()
         self.committed = RegisterSet()

@@ -9,6 +9,7 @@ import linen_tce_model as model
 from linen_tce_model import RAW, CONSTANT, BIT_PLANE, ZERO_RUN, LITERAL, RUN, ESCAPE, RESERVED
 
 CASE_DIR = ROOT / "tests" / "cases"
+REVISION_B_DIR = CASE_DIR / "revision_b"
 
 
 def block(fmt, data, length=None, beats=None, tile_x=0, tile_y=0):
@@ -143,6 +144,109 @@ def test_first_error_in_a_block_wins():
     assert decode(ZERO_RUN, reserved_first).code == model.RESERVED_CODE_ERROR
     overrun_first = model.encode_zero_run([(RUN, 16)] * 3 + [(RUN, 15), (RUN, 2), (RESERVED,)])
     assert decode(ZERO_RUN, overrun_first).code == model.VALUE_OVERRUN_ERROR
+
+
+# REVISION B
+def test_one_token_block():
+    assert decode(ZERO_RUN, b"\xff", revision="B").code == 0
+    assert decode(ZERO_RUN, b"\xff", revision="B").values == [0] * 64
+    assert decode(ZERO_RUN, b"\xff").code == model.RESERVED_CODE_ERROR
+    assert model.encode_zero_run([(ESCAPE, 64)]) == b"\xff"
+
+
+def test_escape_literal_escape():
+    # escape c=16, literal 0xABCD from bit 8, escape c=45 from bit 25
+    data = bytes([0x43, 0x9A, 0x57, 0x6F, 0x01])
+    assert model.encode_zero_run([(ESCAPE, 17), (LITERAL, 0xABCD), (ESCAPE, 46)]) == data
+    decoded = decode(ZERO_RUN, data, revision="B")
+    assert decoded.code == 0
+    assert decoded.values == [0] * 17 + [0xABCD] + [0] * 46
+    assert decode(ZERO_RUN, data).code == model.RESERVED_CODE_ERROR
+
+
+def test_run_then_escape():
+    # run c=15 in bits 0..5, escape c=47 in bits 6..13
+    assert decode(ZERO_RUN, b"\xfd\x2f", revision="B").values == [0] * 64
+    assert decode(ZERO_RUN, b"\xfd\x2f").code == model.RESERVED_CODE_ERROR
+
+
+def test_short_escapes_match_runs():
+    assert decode(ZERO_RUN, b"\x3f" * 4, revision="B").values == [0] * 64
+    assert decode(ZERO_RUN, bytes([0x7D, 0xDF, 0xF7]), revision="B").values == [0] * 64
+
+
+def test_escape_past_64_values():
+    # run c=15, then escape c=48: 16 + 49 values
+    assert decode(ZERO_RUN, b"\xfd\x30", revision="B").code == model.VALUE_OVERRUN_ERROR
+    assert decode(ZERO_RUN, b"\xfd\x30").code == model.RESERVED_CODE_ERROR
+
+
+def test_escape_cut_by_the_payload():
+    # The escape's code bits 6 and 7 are the last payload bits, so its count lies outside.
+    assert decode(ZERO_RUN, b"\xfd", revision="B").code == model.PAYLOAD_OVERRUN_ERROR
+    assert decode(ZERO_RUN, b"\xfd").code == model.RESERVED_CODE_ERROR
+
+    # escape c=0 fills the only byte and leaves 63 values unmade
+    assert decode(ZERO_RUN, b"\x03", revision="B").code == model.PAYLOAD_OVERRUN_ERROR
+
+
+def test_first_code_bit_at_the_payload_end():
+    # literal 0, run c=0 from bit 17, and a one in bit 23, the last payload bit
+    for revision in ("A", "B"):
+        assert decode(ZERO_RUN, bytes([0x00, 0x00, 0x82]), revision=revision).code == model.PAYLOAD_OVERRUN_ERROR
+
+
+def test_run_overruns_in_revision_b():
+    data = model.encode_zero_run([(RUN, 16)] * 3 + [(RUN, 15), (RUN, 2)])
+    assert decode(ZERO_RUN, data, revision="B").code == model.VALUE_OVERRUN_ERROR
+
+    # three runs of 16 and a run of 4 fill the payload with 52 values
+    assert decode(ZERO_RUN, bytes([0x7D, 0xDF, 0x37]), revision="B").code == model.PAYLOAD_OVERRUN_ERROR
+
+
+def test_escape_across_the_beat_end():
+    # twelve literals and eight runs of one zero fill bits 0..251, and an escape c=43 takes bits 252..259
+    literals = [0x1111 * (i + 1) for i in range(12)]
+    stream = 0
+    for i, value in enumerate(literals):
+        stream |= value << (17 * i + 1)
+    for k in range(8):
+        stream |= 0b000001 << (204 + 6 * k)
+    stream |= (0b11 | 43 << 2) << 252
+    beats = [stream & ((1 << 256) - 1), stream >> 256]
+
+    decoded = model.decode_block(model.pack_meta(ZERO_RUN, 32, 0, 0), beats, "B")
+    assert decoded.code == 0
+    assert decoded.values == literals + [0] * 52
+    assert model.decode_block(model.pack_meta(ZERO_RUN, 32, 0, 0), beats).code == model.RESERVED_CODE_ERROR
+    assert model.decode_block(model.pack_meta(ZERO_RUN, 31, 0, 0), beats[:1], "B").code == model.PAYLOAD_OVERRUN_ERROR
+
+
+def test_beat_count_before_the_escape():
+    assert decode(ZERO_RUN, b"\xff", beats=2, revision="B").code == model.BEAT_COUNT_ERROR
+    assert decode(ZERO_RUN, b"\xff", length=40, beats=1, revision="B").code == model.BEAT_COUNT_ERROR
+
+
+def test_unknown_revision():
+    for call in (lambda: decode(ZERO_RUN, b"\xff", revision="C"), lambda: model.Engine("b")):
+        try:
+            call()
+        except ValueError:
+            continue
+        raise AssertionError("revision accepted")
+
+
+def test_engine_in_revision_b():
+    engine = model.Engine("B")
+    meta, beats = block(ZERO_RUN, b"\xff", tile_x=0x23, tile_y=1)
+    status = engine.send_block(meta, beats)
+    assert status.code == 0
+    assert [(word.address, word.mask, word.data) for word in status.words] == \
+        [(0x104, 0xF8, 0)] + [(0x104 + w, 0xFF, 0) for w in range(1, 8)] + [(0x10C, 0x07, 0)]
+
+    meta, beats = block(ZERO_RUN, b"\xfd\x30", tile_x=0x40, tile_y=2)
+    assert engine.send_block(meta, beats).code == model.VALUE_OVERRUN_ERROR
+    assert engine.read_register(model.ERROR_LOG) == 1 << 31 | 4 << 24 | 2 << 12 | 0x40
 
 
 # ROUND TRIPS
@@ -284,8 +388,9 @@ def test_top_cases_replay():
         assert memory == records(CASE_DIR / (name + ".mem.hex")), name
 
 
-def test_slice_cases_replay():
-    for dispatch_path in sorted(CASE_DIR.glob("*.dis.hex")):
+def replay_slice_cases(folder, revision):
+    names = []
+    for dispatch_path in sorted(folder.glob("*.dis.hex")):
         name = dispatch_path.name[:-len(".dis.hex")]
         writes, done, beats = [], [], []
         for line in records(dispatch_path):
@@ -294,13 +399,36 @@ def test_slice_cases_replay():
                 shape, tag = int(line[17], 16), int(line[18:20], 16)
             beats.append(int(line[20:], 16))
             if line[0] == "1":
-                code, words = model.slice_block(meta, beats, addr0, addr1, shape)
+                code, words = model.slice_block(meta, beats, addr0, addr1, shape, revision)
                 writes += ["0%04x%02x%032x" % (w.address, w.mask, w.data) for w in words]
                 done.append("0%x%x%02x" % (code != 0, code, tag))
                 beats = []
         assert [int(line[3:], 16) % 32 for line in done] == [k % 32 for k in range(len(done))]
-        assert sorted(writes) == sorted(records(CASE_DIR / (name + ".wr.hex"))), name
-        assert done == records(CASE_DIR / (name + ".done.hex")), name
+        assert sorted(writes) == sorted(records(folder / (name + ".wr.hex"))), name
+        assert done == records(folder / (name + ".done.hex")), name
+        names.append(name)
+    return names
+
+
+def test_slice_cases_replay():
+    assert replay_slice_cases(CASE_DIR, "A")
+
+
+def test_revision_b_slice_cases_replay():
+    names = replay_slice_cases(REVISION_B_DIR, "B")
+    assert names == [path.name[:-len(".dis.hex")] for path in sorted(CASE_DIR.glob("*.dis.hex"))]
+    for name in names:
+        assert records(REVISION_B_DIR / (name + ".dis.hex")) == records(CASE_DIR / (name + ".dis.hex")), name
+
+
+def test_revision_b_changes_only_reserved_codes():
+    changed = 0
+    for path in sorted(REVISION_B_DIR.glob("*.done.hex")):
+        for line_a, line_b in zip(records(CASE_DIR / path.name), records(path)):
+            if line_a != line_b:
+                assert line_a[2] == "%x" % model.RESERVED_CODE_ERROR, path.name
+                changed += 1
+    assert changed
 
 
 if __name__ == "__main__":

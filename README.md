@@ -23,7 +23,7 @@ review of the plan is in `doc/design_review.rst`.
 ## Targets and results
 
 Figures come from the run and commit named beside them; `runs/README.rst` has the table of runs.
-A dash means not measured yet. Every result is of revision A: revision B has not been started.
+A dash means not measured yet. Every result is of revision A: revision B exists as an RTL and bench patch, not as a layout.
 
 Two kinds of figure are estimates. The slice's SRAM (`fakeram_256x64`) has a typical view only
 (0.7 V, 25 C), read at SS and FF with a derate of 1.10 late and 0.90 early, while the kit's own
@@ -47,7 +47,7 @@ measured on it.
 |---|---|---|---|---|
 | clk_core at SS, setup WNS (5% OCV, 27 ps uncertainty) | 909 ps | revision A: +14.6 ps (est.), sign-off, routed, every mode | +5.4 ps (est.), whole sign-off run of `r17_post3`, every mode; flat timing of the same database misses by 20.7 ps (func, SS, `scan_in[28]` into slice 7, through the post-route ECO's repeater) | slice: tce_slice_07 at 14b2a28, again at ba0b867 and at 4942971; top: `r17_post3` (run linen_tce_17's ECO and three post-route rounds, flow at 1950cee), `signoff run` at 7a65fb6, `make flat-timing` at 7a65fb6 |
 | hold at FF (8 ps uncertainty) | met | revision A: +6.1 ps (est.), sign-off | +1.2 ps (est.), whole sign-off run of `r17_post3`, every mode and corner; flat timing -14.3 ps at FF (TNS -845.9 ps), all of it out of the slices | same |
-| zero-run pointer loop | one cycle | revision A: met (setup passes at sign-off; the loop touches no SRAM pin); +96.8 ps when placed; revision B not started | | tce_slice_06; `make slice-timing` at 889dc63 |
+| zero-run pointer loop | one cycle | revision A: met (setup passes at sign-off; the loop touches no SRAM pin); +96.8 ps when placed; revision B not laid out | | tce_slice_06; `make slice-timing` at 889dc63 |
 | throughput, `FIGURE cycles_per_block` | top 2.0, slice 16 | 16.0 | 2.000 | `signoff run --only bench` at 79e67c4 and (top) 29b8e05, slice in tce_slice_07 |
 | mixed stream (one 64-token zero-run block in 16) | reported | | 3.87 | same |
 | eight-plane blocks (three beats) | reported | | 3.00 | same |
@@ -96,8 +96,16 @@ Closed:
 Open (`signoff/pending` has the rows `linen_tce:clocks:slew/*/TT` (one row a mode),
 `flat_timing` and `revision_b`):
 
-- Revision B (the escape token by ECO on the frozen slice) has not been started: no patch, RTL,
-  test, sign-off configuration or run.
+- Revision B (the escape token by ECO on the frozen slice) exists as patches of the slice's RTL
+  and bench (`eco/revision_b`, built by `make revision-b` into `build/revision_b`), with revision
+  B cases from the model (`tests/cases/revision_b`) and its own sign-off configuration
+  (`signoff/tce_slice_b.toml`, with a `[frozen]` table on revision A's routed slice). Its function
+  checks (`signoff run signoff/tce_slice_b.toml --only lock,design,bench,coverage,mutants`) pass,
+  with the same two surviving mutants as revision A, and `make ci` runs them. No flop is added;
+  the patch also holds the assembly buffer's fill while an escape reaches rows of the previous
+  block (`doc/design_review.rst`, row 25). The ECO that applies the change to the routed slice
+  database has not been written, so revision B has no layout, views or sign-off of either level,
+  and its loop slack is not known.
 - The top is not signed off, and no layout of it holds the register-reset fix. Run linen_tce_20
   (`r20`, flow at a028c3d) laid it out from 29b8e05 with the supply-column keep-outs along the
   whole bank-group channels, through placement and the clock tree to its global route, which left
@@ -147,7 +155,7 @@ copied here.
     make ci
 
 `.ci/run` calls it. It runs the model's tests, the four-state reset check, the function checks of
-both levels (`signoff run --only lock,design,bench,coverage,mutants`), the slice through placement
+both levels and of the slice's revision B (`signoff run --only lock,design,bench,coverage,mutants`), the slice through placement
 with its gate on unconstrained endpoints, constraints that match nothing, illegal macros and
 unconnected supplies, `signoff run --early` on the placed slice and on the top's synthesized
 netlist, and the floorplan, scan and settings checks (`flow/check_floorplan.py`,
@@ -187,6 +195,7 @@ database. Scripts that the flow runs must not be edited while it runs.
 | `constraints/` | SDC by level and mode |
 | `flow/` | ORFS configurations and hooks, check scripts |
 | `designs/`, `signoff/` | sign-off configurations, locked limits, pending items |
+| `eco/` | the revision B patches of the slice's RTL and bench |
 | `doc/` | specification, interface, review, images |
 | `runs/` | the table of runs, a record of each run that decided something, the history |
 
