@@ -10,12 +10,9 @@ SRAMs, sixteen in all.
 
 <img src="doc/images/linen_tce_routed.png" alt="Routed top" width="240">
 
-Top, routed, wires only: run linen_tce_19's post-route round (`r19_post`, flow at b434b50), which
-the router left with 400 violations at the east channels' far ends; the slices are drawn as
-outlines. It is the latest routed top, made before the register-reset fix. The latest layout,
-run linen_tce_21's global route with the fix (placement density, flow at f3441e9), is
-[`doc/images/linen_tce_r21_global_route.png`](doc/images/linen_tce_r21_global_route.png); the
-other pictures are in [`doc/images/`](doc/images/).
+Top, routed, wires only: run linen_tce_21's post-route round (`r21_post`, RTL with the
+register-reset fix, flow at 312c208), which the router finished with no violation; the slices
+are drawn as outlines. The other pictures are in [`doc/images/`](doc/images/).
 
 The specification is `doc/plan.rst`, the ports and registers are in `doc/interface.rst`, and the
 review of the plan is in `doc/design_review.rst`.
