@@ -12,7 +12,7 @@ TOP_CORES ?= 4
 TOP_ORFS = nice $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(TOP_CONFIG) \
 	NUM_CORES=$(TOP_CORES) FLOW_VARIANT=$(TOP_VARIANT) DONT_USE_CELLS='$(ASAP7_DONT_USE)'
 
-.PHONY: top-netlist top-synth top-floorplan top-gpl top-place top-timing top-cts top-grt top-drt top-route top-eco top-eco-route top-eco-fix top-post-eco top-views top-vtswap top-regrid top-clean top-check \
+.PHONY: top-netlist top-synth top-floorplan top-gpl top-place top-timing top-cts top-grt top-drt top-route top-eco top-eco-route top-eco-fix top-post-eco top-views top-vtswap top-refill top-regrid top-clean top-check \
         top-early
 
 top-synth:
@@ -164,6 +164,20 @@ top-views:
 	$(TOP_ORFS) FLOW_VARIANT=$(TOP_VIEWS_VARIANT) CORNERS=slow run RUN_SCRIPT=$(CURDIR)/flow/linen_tce/views.tcl RUN_LOG_NAME_STEM=7_views_slow
 	$(TOP_ORFS) FLOW_VARIANT=$(TOP_VIEWS_VARIANT) CORNERS=fast run RUN_SCRIPT=$(CURDIR)/flow/linen_tce/views.tcl RUN_LOG_NAME_STEM=7_views_fast
 	$(TOP_ORFS) FLOW_VARIANT=$(TOP_VIEWS_VARIANT) CORNERS=typical run RUN_SCRIPT=$(CURDIR)/flow/linen_tce/views.tcl RUN_LOG_NAME_STEM=7_views_typical
+
+# The fill under the via-column keep-outs (fill.tcl) on a variant finished before it, as a copy:
+# the post-route round's database by default.
+TOP_REFILL_SOURCE ?= $(TOP_VARIANT)_post
+TOP_REFILL_VARIANT ?= $(TOP_VARIANT)_fill
+TOP_REFILL_RESULTS = $(TOP_WORK)/results/asap7/linen_tce/$(TOP_REFILL_VARIANT)
+
+top-refill:
+	mkdir -p $(TOP_REFILL_RESULTS)
+	for name in 6_final.odb 6_final.spef 6_final.v 6_1_fill.sdc 1_2_yosys.v; do \
+	  cp $(TOP_WORK)/results/asap7/linen_tce/$(TOP_REFILL_SOURCE)/$$name $(TOP_REFILL_RESULTS)/; \
+	done
+	$(TOP_ORFS) FLOW_VARIANT=$(TOP_REFILL_VARIANT) run RUN_SCRIPT=$(CURDIR)/flow/linen_tce/refill.tcl RUN_LOG_NAME_STEM=6_refill
+	$(TOP_ORFS) FLOW_VARIANT=$(TOP_REFILL_VARIANT) do-gds
 
 # The LVT swap of drivers near their slew limit alone, on the ECO's final database: no wire moves,
 # and the GDS is streamed again.

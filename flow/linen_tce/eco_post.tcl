@@ -581,7 +581,7 @@ for {set attempt 0} {1} {incr attempt} {
   if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
   utl::warn FLW 931 "Router attempt $attempt stopped on $pin_name (DRT-1231); its net [$net getName] loses its wires and the router runs again."
 }
-filler_placement $::env(FILL_CELLS)
+source $::env(TOP_DIR)/fill.tcl
 global_connect
 check_placement
 
