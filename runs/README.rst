@@ -415,3 +415,23 @@ The history that the README once carried is in ``history.rst``.
      -
      -
      - f3441e9
+   * - linen_tce_21 (ECO, r21_eco)
+     - linen_tce
+     - routed from run 21's global route; 5 router violations after 25 passes (run 19: 39)
+     - +5.9 (flow, routed)
+     - 0
+     - -9.7 (flow, routed)
+     - 0
+     - 5 (router)
+     - 118336
+     - 312c208
+   * - linen_tce_21 (post-route round, r21_post)
+     - linen_tce
+     - 76 hold cells, 21 repeaters, 10 cells off via windows; router ended with no violation; sign-off stopped in DRC after LVS failed on 1,303 n-wells cut by the via-column keep-outs
+     - +5.6 (flow, routed)
+     - 0
+     - +4.1 (flow, routed)
+     - 0
+     - 0 (router)
+     -
+     - 312c208

@@ -112,3 +112,70 @@ mean clock arrival                565.6 ps SS, 360.7 ps FF
 LVT swap                          nothing left to swap (0 drivers, 0 cells)
 pins over the flow's 320 ps       20, the slice scan-enable and scan-mode pins among them
 ================================  ======================================================
+
+Views
+-----
+
+``make top-views TOP_VARIANT=r21 TOP_CORES=8 TOP_VIEWS_VARIANT=r21_post`` (flow/linen_tce/views.tcl,
+first run on a routed top): ``linen_tce.lef`` (305.694 x 531.9 um, 2,122 pins) and
+``linen_tce_slow.lib``, ``_fast.lib`` and ``_typical.lib``, each corner in a session of its own,
+in 11 minutes. Mean clock arrival at the registers: ``clk_core`` 565.6 ps SS, 360.7 ps FF,
+435.6 ps TT; ``clk_reg`` 144.8 ps SS, 94.2 ps FF, 111.6 ps TT. The fill below changes no cell
+that these views time, so they serve ``r21_fill`` as they are.
+
+Sign-off of ``r21_post``, and the fill
+--------------------------------------
+
+``signoff run signoff/linen_tce.toml -D top_variant=r21_post -j 12 --record`` at 34e9ec2 (stopped
+in its DRC check, after 38 minutes, once the LVS result was known): every check that ended passed
+but two. Slack passed in every mode and corner (45 of 45), electrical 19 of 19 (the 14 slew pins
+of the ECO's preview mended by the round's repeaters), routing 5 of 5, IR 2 of 2, equivalence,
+the RTL comparison, bench, gate simulation, coverage and mutants (the three known survivors).
+Clocks failed only on the three pending rows ``linen_tce:clocks:slew/*/TT``, under which nothing
+fails any more, so the rows are removed. LVS failed one item::
+
+    FAIL  lvs          6 of 7 items passed, 1706 s
+            fail wells: 1303 n-wells reach no tap (fill every row): 235.521,392.85 um, 299.511,527.31 um, ...
+
+The wells listed lie between the 0.6 um keep-outs over the supply via columns (stack_keepout.tcl):
+at (235.5, 392.9) um the fillers stop at 233.172 um and the keep-out starts at 233.218 um, so each
+column cuts the row's n-well, and a segment between two columns that holds no tap is left
+floating. The rows themselves run through the columns (``ROW_1951`` from 117.8 to 305.7 um at
+y = 527.3 um). Run 19 had the same keep-outs over a shorter length and was never signed off; run
+17, the last whole sign-off of the top before them, passed LVS.
+
+Fix (5cca14c): the post-route round's last step (``fill.tcl``) removes the via-column keep-outs,
+which only steer placement, and fills their rows with plain fillers (FILLER and FILLERxp5, rails
+only). A first version set the keep-outs again over the fillers; sign-off's placement check then
+failed (``placed in rows (58554)``), as a cell under a hard blockage counts as outside the rows.
+``make top-refill TOP_VARIANT=r21`` applies the step to ``r21_post`` as the variant ``r21_fill``:
+358 keep-outs removed, 58,554 fillers placed, no wire moved, the GDS streamed again.
+
+Flat timing
+-----------
+
+``make flat-timing FLAT_JOBS=3 FLAT_OUT=build/flat_timing/r21_post`` at 34e9ec2, on the sign-off
+netlist and parasitics of ``r21_post`` (the fill changes neither), 9 minutes a run:
+
+=========  ==============  =================  =================  ====================  ====================
+mode       setup WNS, SS   hold WNS, FF (TNS)  hold out of the    boundary skew, SS    boundary skew, FF
+                                               slices, FF
+=========  ==============  =================  =================  ====================  ====================
+func       +5.6 ps         -1.4 ps (-2.7)     -1.4 ps            42.3 ps               48.7 ps
+shift      +697.9 ps       -1.4 ps (-2.7)     -1.4 ps            42.3 ps               48.7 ps
+capture    +697.9 ps       -1.4 ps (-2.7)     -1.4 ps            42.3 ps               48.7 ps
+=========  ==============  =================  =================  ====================  ====================
+
+Run 17's last database (``r17_post3``) had setup -20.7 ps, hold -14.3 ps (TNS -845.9 ps) and
+89.2 ps / 67.1 ps of boundary skew. Hold at FF misses on four endpoints out of the slices, the
+worst ``g_ports[0].u_port/word_data[51]`` D at -1.4 ps and ``word_data[39]`` at -1.1 ps. The
+worst boundary pairs are ``u_dispatch/dis_data[896]`` into ``u_slice_7/u_input_buffer/beat_data[128]``
+at SS and ``u_slice_3/u_realigner/done_tag[4]`` into ``g_ports[3].u_port/done_held_tag[4]`` at FF;
+the runs' lists hold 346 pairs over 20 ps at SS and 252 at FF. The mean ``clk_core`` arrival is
+565.6 ps at the spine's registers and 565.6 ps at the slices' at SS, 360.7 and 352.7 ps at FF.
+
+Own checks on ``r21_post``, and on ``r21_fill`` where the layout differs: ``make scan-flush-top``
+passes all 41 chain runs on the sign-off netlist (385 s); ``flow/check_vt.py`` gives 0% SLVT
+(top 43,537 cells: 13,216 LVT, 30,321 RVT; 384,233 cells with the slices);
+``flow/check_floorplan_top.py`` passes all 124 rows on both databases (channels 11.71 to
+11.92 um).
