@@ -435,3 +435,13 @@ The history that the README once carried is in ``history.rst``.
      - 0 (router)
      -
      - 312c208
+   * - linen_tce_21 (fill, r21_fill)
+     - linen_tce
+     - r21_post with the via-column keep-outs removed and their rows filled (make top-refill); SIGNOFF PASS, 29 checks; flat timing of r21_post fails (hold -1.4 ps FF, boundary skew 42.3/48.7 ps)
+     - +5.6 (sign-off)
+     - 0
+     - +4.1 (sign-off)
+     - 0
+     - 0
+     - 6684
+     - 5cca14c (flow), ce15851 (sign-off)

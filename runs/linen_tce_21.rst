@@ -157,14 +157,14 @@ Flat timing
 ``make flat-timing FLAT_JOBS=3 FLAT_OUT=build/flat_timing/r21_post`` at 34e9ec2, on the sign-off
 netlist and parasitics of ``r21_post`` (the fill changes neither), 9 minutes a run:
 
-=========  ==============  =================  =================  ====================  ====================
-mode       setup WNS, SS   hold WNS, FF (TNS)  hold out of the    boundary skew, SS    boundary skew, FF
-                                               slices, FF
-=========  ==============  =================  =================  ====================  ====================
-func       +5.6 ps         -1.4 ps (-2.7)     -1.4 ps            42.3 ps               48.7 ps
-shift      +697.9 ps       -1.4 ps (-2.7)     -1.4 ps            42.3 ps               48.7 ps
-capture    +697.9 ps       -1.4 ps (-2.7)     -1.4 ps            42.3 ps               48.7 ps
-=========  ==============  =================  =================  ====================  ====================
+=========  ==============  ====================  =================  ===================  ===================
+mode       setup WNS, SS   hold WNS (TNS), FF    hold out of the    boundary skew, SS    boundary skew, FF
+                                                 slices, FF
+=========  ==============  ====================  =================  ===================  ===================
+func       +5.6 ps         -1.4 ps (-2.7 ps)     -1.4 ps            42.3 ps              48.7 ps
+shift      +697.9 ps       -1.4 ps (-2.7 ps)     -1.4 ps            42.3 ps              48.7 ps
+capture    +697.9 ps       -1.4 ps (-2.7 ps)     -1.4 ps            42.3 ps              48.7 ps
+=========  ==============  ====================  =================  ===================  ===================
 
 Run 17's last database (``r17_post3``) had setup -20.7 ps, hold -14.3 ps (TNS -845.9 ps) and
 89.2 ps / 67.1 ps of boundary skew. Hold at FF misses on four endpoints out of the slices, the
@@ -179,3 +179,33 @@ passes all 41 chain runs on the sign-off netlist (385 s); ``flow/check_vt.py`` g
 (top 43,537 cells: 13,216 LVT, 30,321 RVT; 384,233 cells with the slices);
 ``flow/check_floorplan_top.py`` passes all 124 rows on both databases (channels 11.71 to
 11.92 um).
+
+Sign-off of ``r21_fill``
+------------------------
+
+``signoff run signoff/linen_tce.toml -D top_variant=r21_fill -j 12 --record`` at ce15851, 68
+minutes (DRC 67 of them)::
+
+    PASS  lvs          7 of 7 items passed, 1480 s
+    PASS  routing      5 of 5 items passed, 2315 s
+    PASS  drc          3 of 3 items passed, 4048 s
+    SIGNOFF PASS linen_tce: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+==============================  ==========================================
+figure (sign-off)               r21_fill
+==============================  ==========================================
+setup, func SS                  +5.6 ps (TT +133.3 ps; shift SS +697.9 ps)
+hold, func FF / SS / TT         +4.1 / +18.8 / +11.1 ps
+port skew, clock slew           37.9 ps, 49.2 ps
+mean clk_core arrival, SS       565.6 ps
+static IR drop                  1.40%
+utilization                     72.9% (slices counted as macros)
+cells placed, at synthesis      43,537, 29,742
+wire length                     1,102,185 um
+DRC, router violations          0, 0
+power (workload)                254.5 mW
+==============================  ==========================================
+
+Not run on this layout: ``make signoff`` from a clean checkout (the fill is now inside the
+post-route round, so such a run would make ``r21_post`` with it and sign that off), and the
+post-route round's flat-hold step.

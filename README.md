@@ -32,41 +32,39 @@ left out), so every timing figure of the top is an estimate for the paths into a
 slices; flat timing, which times the slices' own netlists and parasitics, is the check of those
 paths. Estimates are marked (est.) below.
 
-The top's routed layouts, whose figures the table gives, were made from the RTL before the
-register-reset fix (29b8e05), which changes two enable flops of the spine's reset block; runs
-linen_tce_20 and 21 laid the top out again from it to its global route only (Open, below). The top's rows that cite `r17_eco` (SLVT share,
-utilization, IR drop, port registers, port budgets) hold that run's figures: the whole sign-off
-run of `r17_post3` passed its IR, port-skew and output checks, but its own figures for them were
-lost with its build folder and are not restated here, and SLVT share and utilization were not
-measured on it.
+The top's figures are of run linen_tce_21 (`r21_fill`: its ECO and one post-route round at
+312c208, then the fill under the via-column keep-outs, `make top-refill` at 5cca14c), with the
+register-reset fix (29b8e05): its whole sign-off run at ce15851, and flat timing, `make scan-flush-top`
+and `flow/check_vt.py` on the sign-off netlist and parasitics of `r21_post` (at 34e9ec2), which the
+fill does not change.
 
 | target | specification | tce_slice | linen_tce | run, commit |
 |---|---|---|---|---|
-| clk_core at SS, setup WNS (5% OCV, 27 ps uncertainty) | 909 ps | revision A: +14.6 ps (est.), sign-off, routed, every mode | +5.4 ps (est.), whole sign-off run of `r17_post3`, every mode; flat timing of the same database misses by 20.7 ps (func, SS, `scan_in[28]` into slice 7, through the post-route ECO's repeater) | slice: tce_slice_07 at 14b2a28, again at ba0b867 and at 4942971; top: `r17_post3` (run linen_tce_17's ECO and three post-route rounds, flow at 1950cee), `signoff run` at 7a65fb6, `make flat-timing` at 7a65fb6 |
-| hold at FF (8 ps uncertainty) | met | revision A: +6.1 ps (est.), sign-off | +1.2 ps (est.), whole sign-off run of `r17_post3`, every mode and corner; flat timing -14.3 ps at FF (TNS -845.9 ps), all of it out of the slices | same |
+| clk_core at SS, setup WNS (5% OCV, 27 ps uncertainty) | 909 ps | revision A: +14.6 ps (est.), sign-off, routed, every mode | +5.6 ps (est.), whole sign-off run of `r21_fill`, every mode; flat timing +5.6 ps (func, SS) | slice: tce_slice_07 at 14b2a28, again at ba0b867 and at 4942971; top: `r21_fill`, `signoff run` at ce15851, `make flat-timing` on `r21_post` at 34e9ec2 |
+| hold at FF (8 ps uncertainty) | met | revision A: +6.1 ps (est.), sign-off | +4.1 ps (est.), whole sign-off run of `r21_fill`, every mode and corner; flat timing -1.4 ps at FF (TNS -2.7 ps, four endpoints out of the slices) | same |
 | zero-run pointer loop | one cycle | revision A: met (setup passes at sign-off; the loop touches no SRAM pin); +96.8 ps when placed; revision B not laid out | | tce_slice_06; `make slice-timing` at 889dc63 |
 | throughput, `FIGURE cycles_per_block` | top 2.0, slice 16 | 16.0 | 2.000 | `signoff run --only bench` at 79e67c4 and (top) 29b8e05, slice in tce_slice_07 |
 | mixed stream (one 64-token zero-run block in 16) | reported | | 3.87 | same |
 | eight-plane blocks (three beats) | reported | | 3.00 | same |
 | unaligned tiles | reported | 18 to 32 cycles a block | 3.00 (one-line tiles) | same |
-| cells | 22,000 a slice, 17,000 top | 41,751 at synthesis, 42,587 routed | 29,750 at synthesis with the register-reset fix (29,741 before it) | slice: sign-off's size check at 4942971, routed tce_slice_06; top: the flow's synthesis report of run linen_tce_20 (RTL at 29b8e05), before it sign-off's size check on linen_tce_10 at 79e67c4 |
-| SLVT share | at most 25% | 0% routed | 0% (44,353 cells: 13,116 LVT, 31,237 RVT); 0% in all (385,049 cells) | `flow/check_vt.py` on the sign-off netlists of the slice at ba0b867 and `r17_eco` |
-| utilization | slice starts at 48% | 48.0% at the start, 54% routed | 73% routed, slices counted as cells (118,615 um2) | `flow/check_floorplan.py --routed` on the delivered slice at a028c3d; top: `r17_eco` final report |
+| cells | 22,000 a slice, 17,000 top | 41,751 at synthesis, 42,587 routed | 29,742 at synthesis with the register-reset fix, 43,537 routed | slice: sign-off's size check at 4942971, routed tce_slice_06; top: sign-off's size and placement figures of `r21_fill` at ce15851 |
+| SLVT share | at most 25% | 0% routed | 0% (43,537 cells: 13,216 LVT, 30,321 RVT); 0% in all (384,233 cells) | `flow/check_vt.py` on the sign-off netlists of the slice at ba0b867 and `r21_post` at 34e9ec2 |
+| utilization | slice starts at 48% | 48.0% at the start, 54% routed | 72.9% routed, slices counted as macros (std cells 6,684 um2, slices 111,475 um2, die 162,599 um2) | `flow/check_floorplan.py --routed` on the delivered slice at a028c3d; top: `r21_fill` whole sign-off run at ce15851 |
 | top channels | at most 12 um, five a side | | 11.71 to 11.92 um | `make top-place` at 0478619 |
 | routing layers | slice M6, top M7 | M6 | M7 | flow settings, `flow/check_settings.py` |
-| static IR drop | 3% a rail (1% slice, 2% top) | 0.37% (VDD), 0.36% (VSS), sign-off | 1.58%, sign-off, M7 every 5.12 um and 2.0 um M9 straps | tce_slice_06, same in tce_slice_07; top: `r17_eco` whole sign-off run |
-| registers on both sides of a slice boundary | within 20 ps | 472 boundary registers within 20.2 ps at SS (229.8 to 250.0 ps) | missed: 89.2 ps at SS and 67.1 ps at FF at the worst pair in flat timing of `r17_post3` (slice 0's realigner into `g_ports[0]`, a register with a clock sink buffer from the ECO), every mode | `r17_post3`, `make flat-timing` at 7a65fb6; slice views at ba0b867, the same from `make slice-abstract` at 570c70e |
-| port registers against the mean arrival | sign-off's bar (45 ps) | 16.4 ps | met: 30.0 ps at SS, sign-off's clocks check (clock slew 40.7 ps) | tce_slice_07; top: `r17_eco` whole sign-off run |
-| port budgets | in 450, smem 400, tile 350, tex 320 ps, reg 2 ns | slice's own: 545 ps in, 500 ps out, met (est.) | met (est.) in sign-off's setup and output checks of `r16_eco` (worst `scan_out[30]` +18.4 ps at SS) and `r17_eco` (setup +5.4 ps); `signoff --early` passes | tce_slice_06, `make ci`; top: `r16_eco` and `r17_eco` whole sign-off runs |
+| static IR drop | 3% a rail (1% slice, 2% top) | 0.37% (VDD), 0.36% (VSS), sign-off | 1.40%, sign-off, M7 every 5.12 um and 2.0 um M9 straps | tce_slice_06, same in tce_slice_07; top: `r21_fill` whole sign-off run at ce15851 |
+| registers on both sides of a slice boundary | within 20 ps | 472 boundary registers within 20.2 ps at SS (229.8 to 250.0 ps) | missed: 42.3 ps at SS and 48.7 ps at FF at the worst pair in flat timing of `r21_post`, every mode (89.2 and 67.1 ps on `r17_post3`) | `make flat-timing` on `r21_post` at 34e9ec2; slice views at ba0b867, the same from `make slice-abstract` at 570c70e |
+| port registers against the mean arrival | sign-off's bar (45 ps) | 16.4 ps | met: 37.9 ps, sign-off's clocks check (clock slew 49.2 ps, mean arrival 565.6 ps at SS) | tce_slice_07; top: `r21_fill` whole sign-off run at ce15851 |
+| port budgets | in 450, smem 400, tile 350, tex 320 ps, reg 2 ns | slice's own: 545 ps in, 500 ps out, met (est.) | met (est.) in sign-off's slack, sdc and constrained checks of `r21_fill` (setup +5.6 ps at SS); `signoff --early` passes | tce_slice_06, `make ci`; top: `r21_fill` whole sign-off run at ce15851 |
 
 The slice's revision A is signed off: its whole sign-off run ends in SIGNOFF PASS (run
 tce_slice_07; rebuilt from committed files at 3a5ff17, at ba0b867 and by `make slice-abstract` at
-570c70e, signed off again at 4942971, each time with the same figures). The top is not signed
-off. Its latest whole sign-off run (`r17_post3`, at 7a65fb6) ends in SIGNOFF FAIL with 24 checks
-passed: the one miss is clock slew at TT on 10 pins of one spine leaf (63.8 ps against 60 ps).
-Flat timing of the whole block, which the sign-off command does not run, fails (setup into a
-slice, hold out of the slices at FF, skew across the slice boundary). The top's LEF abstract and
-Liberty views (`make top-views`) have not been built on a routed top yet.
+570c70e, signed off again at 4942971, each time with the same figures). The top's whole sign-off
+run on `r21_fill` (at ce15851) ends in SIGNOFF PASS, 29 checks passed. The design as a whole
+is not signed off: flat timing, which the command does not run, fails on `r21_post` with hold at
+FF out of the slices (-1.4 ps) and skew across the slice boundary (42.3 ps at SS, 48.7 ps at FF,
+against 20 ps), and revision B has no layout. The top's LEF abstract and SS,
+FF and TT Liberty views are built (`make top-views` on `r21_post`).
 
 ## What is closed and what is open
 
@@ -76,8 +74,9 @@ Closed:
   sign-off run passes all 28 checks (run tce_slice_07, again at 4942971). Its floorplan rules
   after routing (`flow/check_floorplan.py --routed`: SRAM orientation and clearance, halo and
   keep-out free of cells, pin sides and layers, chains) pass on the delivered database.
-- Both levels pass `signoff run --only lock,design,bench,coverage,mutants`, the top at 29b8e05;
-  `make ci` from a clean clone with an empty HOME was green in 13 minutes at 570c70e.
+- Both levels and the slice's revision B pass `signoff run --only lock,design,bench,coverage,mutants`;
+  `make ci` from a clean clone with an empty HOME passed at ce15851 (53 minutes beside a sign-off
+  run at 12 jobs; 18 minutes alone at 23229fc).
 - A write raised in the first three `clk_reg` cycles after a register reset is no longer lost
   (29b8e05): the top bench's `reset_register` run writes and reads back CONTROL, SURFACE_BASE and
   LINE_PITCH raised in each of those cycles after resets of 2, 3, 5 and 8 edges; it fails all 36
@@ -85,13 +84,15 @@ Closed:
 - The four-state reset simulation (`make reset-x`) finds no unknown control output at either level
   (at 29b8e05).
 - The scan shift check passes every chain: the slice's four (run tce_slice_07,
-  `make scan-flush-slice`) and the top's 39 on the sign-off netlist of `r10_eco`
-  (`make scan-flush-top`).
+  `make scan-flush-slice`) and the top's 39 on the sign-off netlist of `r21_post`
+  (`make scan-flush-top`, 41 runs).
+- The top, revision A: routed with the register-reset fix (run linen_tce_21, `r21_fill`), with
+  its GDS, LEF abstract and SS, FF and TT Liberty views; its whole sign-off run passes all 29
+  checks (at ce15851), and its floorplan rules (`flow/check_floorplan_top.py`, 124 rows) pass.
 - RTL freeze is declared at 8e9e067; two changes have followed, a third done register (79e67c4)
   and the register-reset fix (29b8e05).
 
-Open (`signoff/pending` has the rows `linen_tce:clocks:slew/*/TT` (one row a mode),
-`flat_timing` and `revision_b`):
+Open (`signoff/pending` has the rows `flat_timing` and `revision_b`):
 
 - Revision B (the escape token by ECO on the frozen slice) exists as patches of the slice's RTL
   and bench (`eco/revision_b`, built by `make revision-b` into `build/revision_b`), with revision
@@ -103,29 +104,17 @@ Open (`signoff/pending` has the rows `linen_tce:clocks:slew/*/TT` (one row a mod
   block (`doc/design_review.rst`, row 25). The ECO that applies the change to the routed slice
   database has not been written, so revision B has no layout, views or sign-off of either level,
   and its loop slack is not known.
-- The top is not signed off, and no layout of it holds the register-reset fix. Run linen_tce_20
-  (`r20`, flow at a028c3d) laid it out from 29b8e05 with the supply-column keep-outs along the
-  whole bank-group channels, through placement and the clock tree to its global route, which left
-  69 gcells of overflow at the far east end of the north bank-group channel, the hotspot of run
-  19's router, where the cells covered 51% of the channel's end against 36% at the other mouths
-  (`runs/linen_tce_20.rst`). It was stopped before the ECO. The cause: global placement had
-  left group 0's output chains by mouth 1 and buffered them, and the move to the pins took those
-  buffers along. Run linen_tce_21 (`r21`) starts again from that global placement with the
-  chains' extra buffers removed and the port buffers back to BUFx2 (395a9cf, f3441e9): the
-  channels' far ends then hold 33 to 34% cell area at every mouth, and its global route has no
-  overflow (setup -75.9 ps before repair on global-route parasitics, against run 20's -157.8 ps,
-  and -24.5 ps, hold -16.0 ps after it; `runs/linen_tce_21.rst`). The ECO, the post-route round,
-  the top's views, the whole sign-off and flat timing are still to run on a layout with the fix.
-- The latest whole sign-off run of the top (`r17_post3`) misses clock slew at TT on 10 pins of
-  one leaf (63.8 ps against 60 ps; `runs/linen_tce_17_post.rst`). Run linen_tce_19 rebuilt the top
-  with the post-route rounds' causes in their stages; its ECO routed with setup +5.7 ps and 39
-  router violations, and its post-route round met setup and hold in the flow (+5.9 ps, +2.8 ps
-  at FF) and left 400 router violations at the east channels' far ends (flow figures; ECO at
-  1240ac0, round at b434b50; `runs/linen_tce_19.rst`); neither had a whole sign-off run.
-- Flat timing of `r17_post3` fails: setup misses by 20.7 ps (`scan_in[28]` into slice 7), hold
-  -14.3 ps at FF out of the slices, and 89.2 ps of skew across a slice boundary at SS. The
-  post-route ECO's hold step for flat timing (`TOP_POST_FLAT_HOLD`) has not been run on a routed
-  database.
+- Flat timing of `r21_post` fails: hold at FF misses by 1.4 ps on four endpoints out of the
+  slices (TNS -2.7 ps, the worst `g_ports[0].u_port/word_data[51]`), and registers across a slice
+  boundary are up to 42.3 ps apart at SS and 48.7 ps at FF, against 20 ps; setup is met (+5.6 ps).
+  The post-route round's hold step for flat timing (`TOP_POST_FLAT_HOLD`) has not been run on a
+  routed database. Run linen_tce_17's last layout had -20.7 ps, -14.3 ps and 89.2 ps.
+- Run 21 took the layout from its global route to sign-off (`runs/linen_tce_21.rst`): the ECO
+  left 5 router violations, and the post-route round none. The first whole sign-off run, on
+  `r21_post`, failed LVS on 1,303 n-wells that the via-column keep-outs had cut off from every
+  tap. The round now removes the keep-outs and fills their rows (`fill.tcl`, 5cca14c), and
+  `r21_fill` is `r21_post` with that fill applied by `make top-refill`; a whole `make signoff`
+  from a clean checkout, which would make the same fill inside the round, has not been run.
 - The slice's SRAM clearance is made by its ECO stage; the base floorplan (`macros.tcl`) still
   stacks the SRAMs flush.
 - Sizes: the slice synthesizes to 41,751 cells against the estimate's 22,000, the spine to
@@ -171,13 +160,14 @@ margin, long-wire repeaters, clock pins over 50 ps moved to a nearer leaf, the w
 again, and the LVT swap of drivers near their slew limit and of RVT cells on routed paths under
 5 ps of setup), and then through one post-route round on the routed database (`make top-post-eco`:
 port buffers, slew repeaters, hold delay cells, cells off the via stacks under the router's last
-violations, with only the touched nets routed again), and its LEF abstract and SS, FF and TT
+violations, with only the touched nets routed again, and last the via-column keep-outs removed
+and their rows filled), and its LEF abstract and SS, FF and TT
 timing views are written from that round's database (`make top-views`). The target then runs the
 sign-off command at each level with `--record`, then the scan, flat timing, reset, SLVT and
 floorplan checks (the slice's on its delivered, routed database with `--routed`). It takes hours,
 runs outside CI, and wants the whole machine; every stage of the top runs at 8 threads, since the
 ECO's router peaked at 46.2 GB at 10 threads in run linen_tce_19. `TOP_DRT_END_ITER` bounds the router's passes (64 by default, 25 in
-`make signoff`). `TOP_POST_FLAT_HOLD` gives a post-route round the hold endpoints that flat timing
+`make signoff`). `make top-refill` makes that fill on a variant finished before it. `TOP_POST_FLAT_HOLD` gives a post-route round the hold endpoints that flat timing
 lists (`from_slice_hold.tsv`), and `make top-regrid` rebuilds only the grid above M7 on a finished
 database. Scripts that the flow runs must not be edited while it runs.
 
