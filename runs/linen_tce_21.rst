@@ -42,7 +42,7 @@ close to run 18's at the same point, whose ECO then met setup on global-route pa
 ECO, the post-route round, the views and the sign-off of this layout were not run: the ECO takes
 about 100 minutes and would not have ended within the session.
 
-The picture of this global route's placement density is ``doc/images/linen_tce_r21_global_route.png``
+Excerpts of the sign-off run of ``r21_fill`` (worst setup and hold paths, check lines) are in ``runs/linen_tce_21_routed.txt``. The picture of this global route's placement density is ``doc/images/linen_tce_r21_global_route.png``
 (``flow/common/save_image.tcl`` with ``IMAGE_DENSITY``), and the log's congestion and repair lines
 are in ``runs/linen_tce_21_global_route.txt``.
 
