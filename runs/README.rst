@@ -8,7 +8,9 @@ standard-cell area in um2.
 Timing figures rest on models that make them estimates for some paths: the slice's SRAM has a
 typical view only, derated at SS and FF, so slice figures are estimates on paths to and from its
 pins; the top times each slice through its abstract and timing views, so top figures are
-estimates on paths into and out of the slices (flat timing checks those).
+estimates on paths into and out of the slices. Flat timing times the slices' own netlists and
+parasitics with the same SRAM view: it checks exactly the paths into and out of the slices that
+touch no SRAM pin, and its slack figures, here and in the run records, are estimates.
 
 The history that the README once carried is in ``history.rst``.
 
@@ -189,7 +191,7 @@ The history that the README once carried is in ``history.rst``.
      - linen_tce
      - routed with its GDS; sign-off checks in parts, slack, electrical, clocks and ir fail
      - -29.7 (sign-off, SS; -40.4 on tex_out outputs)
-     - -573.9 (flat timing, SS)
+     - -573.9 (est.; flat timing, SS)
      - -12.4 (sign-off, FF)
      - 0
      - 0 (router)
@@ -199,7 +201,7 @@ The history that the README once carried is in ``history.rst``.
      - linen_tce
      - ECO on run 10's routed database, GDS, whole sign-off run: FAIL on slack, electrical, drc (M9 width) and gatesim (the bench, since mended)
      - -181.7 (sign-off, SS); +5.15 in the flow's view
-     - -1,592.7 (flat timing, SS)
+     - -1,592.7 (est.; flat timing, SS)
      - -20.9 (sign-off, FF)
      - 0
      - 0 (router); 24 deck markers on M9.W.5
@@ -437,7 +439,7 @@ The history that the README once carried is in ``history.rst``.
      - 312c208
    * - linen_tce_21 (fill, r21_fill)
      - linen_tce
-     - r21_post with the via-column keep-outs removed and their rows filled (make top-refill); SIGNOFF PASS, 29 checks; flat timing of r21_post fails (hold -1.4 ps FF, boundary skew 42.3/48.7 ps)
+     - r21_post with the via-column keep-outs removed and their rows filled (make top-refill); SIGNOFF PASS, 29 checks; flat timing of r21_post fails (hold -1.4 ps FF est., boundary skew 42.3/48.7 ps)
      - +5.6 (sign-off)
      - 0
      - +4.1 (sign-off)

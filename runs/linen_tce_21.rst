@@ -155,7 +155,9 @@ Flat timing
 -----------
 
 ``make flat-timing FLAT_JOBS=3 FLAT_OUT=build/flat_timing/r21_post`` at 34e9ec2, on the sign-off
-netlist and parasitics of ``r21_post`` (the fill changes neither), 9 minutes a run:
+netlist and parasitics of ``r21_post`` (the fill changes neither), 9 minutes a run. The slack
+figures are estimates (est.): they take in the staging SRAM's paths, timed on its typical view
+derated at SS and FF; the skew figures compare clock arrivals at registers:
 
 =========  ==============  ====================  =================  ===================  ===================
 mode       setup WNS, SS   hold WNS (TNS), FF    hold out of the    boundary skew, SS    boundary skew, FF
@@ -166,7 +168,7 @@ shift      +697.9 ps       -1.4 ps (-2.7 ps)     -1.4 ps            42.3 ps     
 capture    +697.9 ps       -1.4 ps (-2.7 ps)     -1.4 ps            42.3 ps              48.7 ps
 =========  ==============  ====================  =================  ===================  ===================
 
-Run 17's last database (``r17_post3``) had setup -20.7 ps, hold -14.3 ps (TNS -845.9 ps) and
+Run 17's last database (``r17_post3``) had setup -20.7 ps, hold -14.3 ps (TNS -845.9 ps; both est.) and
 89.2 ps / 67.1 ps of boundary skew. Hold at FF misses on four endpoints out of the slices, the
 worst ``g_ports[0].u_port/word_data[51]`` D at -1.4 ps and ``word_data[39]`` at -1.1 ps. The
 worst boundary pairs are ``u_dispatch/dis_data[896]`` into ``u_slice_7/u_input_buffer/beat_data[128]``

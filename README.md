@@ -29,8 +29,9 @@ of the slice is an estimate for the paths that start or end at an SRAM pin (the 
 from the decoders, the realigner's reads), and exact only for the rest. The top times each slice
 through its abstract and its timing views (one clock-to-output arc a pin, the slice's inner paths
 left out), so every timing figure of the top is an estimate for the paths into and out of the
-slices; flat timing, which times the slices' own netlists and parasitics, is the check of those
-paths. Estimates are marked (est.) below.
+slices. Flat timing times the slices' own netlists and parasitics, with the same SRAM view, so it
+checks exactly those of the paths into and out of the slices that touch no SRAM pin; its slack
+figures take in the SRAM paths too and are estimates. Estimates are marked (est.) below.
 
 The top's figures are of run linen_tce_21 (`r21_fill`: its ECO and one post-route round at
 312c208, then the fill under the via-column keep-outs, `make top-refill` at 5cca14c), with the
@@ -40,8 +41,8 @@ fill does not change.
 
 | target | specification | tce_slice | linen_tce | run, commit |
 |---|---|---|---|---|
-| clk_core at SS, setup WNS (5% OCV, 27 ps uncertainty) | 909 ps | revision A: +14.6 ps (est.), sign-off, routed, every mode | +5.6 ps (est.), whole sign-off run of `r21_fill`, every mode; flat timing +5.6 ps (func, SS) | slice: tce_slice_07 at 14b2a28, again at ba0b867 and at 4942971; top: `r21_fill`, `signoff run` at ce15851, `make flat-timing` on `r21_post` at 34e9ec2 |
-| hold at FF (8 ps uncertainty) | met | revision A: +6.1 ps (est.), sign-off | +4.1 ps (est.), whole sign-off run of `r21_fill`, every mode and corner; flat timing -1.4 ps at FF (TNS -2.7 ps, four endpoints out of the slices) | same |
+| clk_core at SS, setup WNS (5% OCV, 27 ps uncertainty) | 909 ps | revision A: +14.6 ps (est.), sign-off, routed, every mode | +5.6 ps (est.), whole sign-off run of `r21_fill`, every mode; flat timing +5.6 ps (est.; func, SS) | slice: tce_slice_07 at 14b2a28, again at ba0b867 and at 4942971; top: `r21_fill`, `signoff run` at ce15851, `make flat-timing` on `r21_post` at 34e9ec2 |
+| hold at FF (8 ps uncertainty) | met | revision A: +6.1 ps (est.), sign-off | +4.1 ps (est.), whole sign-off run of `r21_fill`, every mode and corner; flat timing -1.4 ps (est.) at FF (TNS -2.7 ps, four endpoints out of the slices) | same |
 | zero-run pointer loop | one cycle | revision A: met (setup passes at sign-off; the loop touches no SRAM pin); +96.8 ps when placed; revision B not laid out | | tce_slice_06; `make slice-timing` at 889dc63 |
 | throughput, `FIGURE cycles_per_block` | top 2.0, slice 16 | 16.0 | 2.000 | `signoff run --only bench` at 79e67c4 and (top) 29b8e05, slice in tce_slice_07 |
 | mixed stream (one 64-token zero-run block in 16) | reported | | 3.87 | same |
@@ -62,7 +63,7 @@ tce_slice_07; rebuilt from committed files at 3a5ff17, at ba0b867 and by `make s
 570c70e, signed off again at 4942971, each time with the same figures). The top's whole sign-off
 run on `r21_fill` (at ce15851) ends in SIGNOFF PASS, 29 checks passed. The design as a whole
 is not signed off: flat timing, which the command does not run, fails on `r21_post` with hold at
-FF out of the slices (-1.4 ps) and skew across the slice boundary (42.3 ps at SS, 48.7 ps at FF,
+FF out of the slices (-1.4 ps, est.) and skew across the slice boundary (42.3 ps at SS, 48.7 ps at FF,
 against 20 ps), and revision B has no layout. The top's LEF abstract and SS,
 FF and TT Liberty views are built (`make top-views` on `r21_post`).
 
@@ -104,11 +105,11 @@ Open (`signoff/pending` has the rows `flat_timing` and `revision_b`):
   block (`doc/design_review.rst`, row 25). The ECO that applies the change to the routed slice
   database has not been written, so revision B has no layout, views or sign-off of either level,
   and its loop slack is not known.
-- Flat timing of `r21_post` fails: hold at FF misses by 1.4 ps on four endpoints out of the
-  slices (TNS -2.7 ps, the worst `g_ports[0].u_port/word_data[51]`), and registers across a slice
-  boundary are up to 42.3 ps apart at SS and 48.7 ps at FF, against 20 ps; setup is met (+5.6 ps).
+- Flat timing of `r21_post` fails: hold at FF misses by 1.4 ps (est.) on four endpoints out of
+  the slices (TNS -2.7 ps, the worst `g_ports[0].u_port/word_data[51]`), and registers across a slice
+  boundary are up to 42.3 ps apart at SS and 48.7 ps at FF, against 20 ps; setup is met (+5.6 ps, est.).
   The post-route round's hold step for flat timing (`TOP_POST_FLAT_HOLD`) has not been run on a
-  routed database. Run linen_tce_17's last layout had -20.7 ps, -14.3 ps and 89.2 ps.
+  routed database. Run linen_tce_17's last layout had -20.7 ps and -14.3 ps (est.) and 89.2 ps.
 - Run 21 took the layout from its global route to sign-off (`runs/linen_tce_21.rst`): the ECO
   left 5 router violations, and the post-route round none. The first whole sign-off run, on
   `r21_post`, failed LVS on 1,303 n-wells that the via-column keep-outs had cut off from every
