@@ -100,10 +100,10 @@ the plan. The Linen-TCE plan and the Linen-TCE interface carry every fix.
    1,785.", minor, "The plan describes the four row buses, each with its own phase bit.", "every
    ``linen_tce_tb`` test, since a wrong phase loses every word"
    23, "Shared memory that pulses a credit in the fourth cycle after the word makes the loop 17
-   cycles, and with SB_ENTRIES = 27 the rated stream falls to about 2.35 cycles per block, as
-   entries are held longer and the scoreboard sets the rate. The interface did not state the
-   limit.", minor, "The interface states the latest pulse that holds the rated rate, and the rate
-   one cycle later.", "the committed bench pulses in the first cycle after the word; a copy of
+   cycles, and with SB_ENTRIES = 27 the rated stream falls to 2.34 to 2.45 cycles per block,
+   depending on where the stream starts, as entries are held longer and the scoreboard sets the
+   rate. The interface did not state the limit.", minor, "The interface states the latest pulse
+   that holds the rated rate, and the rate one cycle later.", "the committed bench pulses in the first cycle after the word; a copy of
    ``linen_tce_tb +test=workload`` with the pulse moved (not committed, RTL at 29b8e05) gave 2.000
    cycles per block with the pulse in the third cycle and 2.348 in the fourth"
    24, "The plan's chains of about 1,050 spine and 1,100 slice flops are stale.", minor, "The plan

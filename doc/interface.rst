@@ -69,8 +69,8 @@ Shared-memory writes
   for it has been given (it may rise in the cycle of the last pulse).
 - The rated rate holds while the credit for a word is pulsed no later than the third cycle after
   the word is at ``smem_*``. One cycle later, the credit loop takes 17 cycles and a group sends at
-  most 16 words in 17 cycles, and with SB_ENTRIES = 27 the rated stream runs at about 2.35 cycles
-  per block.
+  most 16 words in 17 cycles, and with SB_ENTRIES = 27 the rated stream runs at 2.34 to 2.45
+  cycles per block, depending on where the stream starts.
 - The words of one block leave in any order, and a slice's blocks leave in arrival order. Words of
   different slices interleave freely.
 
@@ -200,11 +200,12 @@ one two-line block on one word         A PITCH smaller than a line's words makes
                                        register, so the engine holds SB_ENTRIES + 1 blocks.
 register access after a core reset     The register block is not reset and answers reads and
                                        ordinary writes as usual, from the first cycle.
-register access after a register       A request raised within the first 8 ``clk_reg`` cycles
-reset                                  after ``rst_reg_n`` rises is acknowledged no later than 8
-                                       cycles after the rise or 2 cycles after ``reg_req`` rises,
-                                       whichever is later. Reads give the defaults and writes
-                                       take effect.
+register access after a register       A read or an ordinary write raised within the first 8
+reset                                  ``clk_reg`` cycles after ``rst_reg_n`` rises is
+                                       acknowledged no later than 8 cycles after the rise or 2
+                                       cycles after ``reg_req`` rises, whichever is later. Reads
+                                       give the defaults and writes take effect. A COMMIT raised
+                                       then is acknowledged within 16 cycles of ``reg_req``.
 beat in the first cycle after a        ``in_ready`` rises at most 64 ``clk_core`` cycles after the
 core reset                             latest of ``rst_core_n`` rising, the last ``smem_empty``
                                        rising and ``rst_reg_n`` rising. The beat taken in that

@@ -122,8 +122,10 @@ Open (`signoff/pending` has the rows `flat_timing` and `revision_b`):
   29,750 against 17,000. Nothing was padded or cut.
 - `SB_ENTRIES` is 27, the smallest count that keeps the rated stream at 2.0 cycles per block.
 - The interface's latest credit pulse that holds the rated rate (the third cycle after the word)
-  is not exercised by a committed test; a bench copy with the pulse moved gave 2.000 cycles per
-  block in the third cycle and 2.348 in the fourth (`doc/design_review.rst`, row 23).
+  is not exercised by a committed test. One cycle later the rated stream runs at 2.34 to 2.45
+  cycles per block, depending on where the stream starts; a bench copy with the pulse moved gave
+  2.000 cycles per block in the third cycle and 2.348 in the fourth (`doc/design_review.rst`,
+  row 23).
 
 The history of the runs, with the figures that later runs replaced, is in
 [`runs/history.rst`](runs/history.rst); the table of runs and each run's record are in
