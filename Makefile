@@ -76,15 +76,20 @@ signoff-build:
 	$(MAKE) top-eco TOP_CORES=$(TOP_ECO_CORES) TOP_ECO_SOURCE=5_1_grt TOP_DRT_END_ITER=$(TOP_SIGNOFF_ITER)
 	$(MAKE) top-post-eco TOP_CORES=$(TOP_POST_CORES) TOP_DRT_END_ITER=$(TOP_SIGNOFF_ITER) TOP_POST_SOURCE=$(TOP_VARIANT)_eco TOP_POST_VARIANT=$(TOP_VARIANT)_post
 	$(MAKE) top-views TOP_CORES=$(TOP_POST_CORES) TOP_VIEWS_VARIANT=$(TOP_VARIANT)_post
+	$(MAKE) revision-b-layout
+	$(MAKE) top-revision-b TOP_REVISION_B_SOURCE=$(TOP_VARIANT)_post
 
 signoff: signoff-build
 	status=0; \
 	signoff run signoff/tce_slice.toml -j $(NUM_CORES) --record || status=1; \
 	signoff run signoff/linen_tce.toml -D top_variant=$(TOP_VARIANT)_post -j $(NUM_CORES) --record || status=1; \
+	signoff run signoff/tce_slice_b.toml -j $(NUM_CORES) --record || status=1; \
+	signoff run signoff/linen_tce_b.toml -D top_variant=$(TOP_VARIANT)_post_b -j $(NUM_CORES) --record || status=1; \
 	$(MAKE) scan-flush-slice scan-flush-top || status=1; \
 	$(MAKE) flat-timing || status=1; \
 	$(MAKE) reset-x || status=1; \
 	python3 flow/check_vt.py build/signoff/linen_tce/layout/final.v build/signoff/tce_slice/layout/final.v || status=1; \
+	python3 flow/check_vt.py build/signoff/linen_tce_b/layout/final.v build/signoff/tce_slice_b/layout/final.v || status=1; \
 	nice openroad -no_init -exit -python flow/check_floorplan.py --routed $(SLICE_FINAL)/6_final.odb $(SLICE_SYNTH) || status=1; \
 	nice openroad -no_init -exit -python flow/check_floorplan_top.py $(TOP_FINAL)/6_final.odb || status=1; \
 	exit $$status

@@ -17,6 +17,12 @@ start = "build/orfs/results/asap7/tce_slice/eco/6_final.odb"
 keep = ["ports", "clock_tree", "pins", "outline"]
 reason = "revision B is a functional ECO on the frozen slice: clock trees and placement stay, and at most 400 cells are added or moved"
 
+# ECO TARGET
+[[goal]]
+figure = "eco_cells"
+value = "cells_added + cells_moved"
+max = 400                      # slice cells added or moved by the ECO
+
 [[macro]]
 name = "fakeram_256x64"
 

@@ -431,6 +431,21 @@ def test_revision_b_changes_only_reserved_codes():
     assert changed
 
 
+def test_top_case_refuses_revision_b_difference():
+    import gen_cases
+    rng = random.Random(7)
+    registers = model.RegisterSet(shape=model.TWO_LINES, gating=1, base=0x1000, pitch=0x0100)
+    payload = gen_cases.escape_block(rng, [(ESCAPE, 40)], extra=0)
+    phases = [gen_cases.Phase(registers, [(payload, 0, 0)])]
+    try:
+        gen_cases.write_top_case("refused", phases, rng)
+    except AssertionError as error:
+        assert "revision B" in str(error)
+    else:
+        raise AssertionError("a top case whose escape decodes in revision B was written")
+    assert not (CASE_DIR / "refused.cfg.hex").exists()
+
+
 if __name__ == "__main__":
     passed = 0
     failed = 0

@@ -1,0 +1,9 @@
+include = ["signoff/linen_tce.limits.toml", "signoff/linen_tce.slice_routed.toml", "signoff/linen_tce.common.toml"]
+design = "designs/linen_tce_b.json"
+name = "linen_tce_b"
+
+# The top of revision B is revision A's database, streamed with revision B's slice and timed with
+# its views.
+[vars]
+slice_views = "build/orfs/results/asap7/tce_slice/revision_b"
+top_variant = "base_post_b"        # the flow variant of the top's build
