@@ -34,6 +34,7 @@ ci-function:
 
 ci-revision-b: revision-b
 	signoff run signoff/tce_slice_b.toml --only lock,design,bench,coverage,mutants -j $(CI_CORES) --out build/signoff/ci_tce_slice_b
+	signoff run signoff/linen_tce_b.toml -D slice_stage=ports --only lock,design,bench -j $(CI_CORES) --out build/signoff/ci_linen_tce_b
 
 ci-slice:
 	$(MAKE) -j1 slice-gpl-check SLICE_VARIANT=ci

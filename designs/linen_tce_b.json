@@ -52,7 +52,7 @@
   "bench": {
     "top": "linen_tce_tb",
     "files": [
-      "tb/linen_tce_tb.sv"
+      "build/revision_b/tb/linen_tce_tb.sv"
     ],
     "inc": [],
     "data": [

@@ -945,6 +945,16 @@ def slice_escape_errors_case(rng):
     return slice_blocks(rng, blocks, offsets=(0, 0, 3))
 
 
+def escape_case(rng):
+    registers = model.RegisterSet(shape=model.TWO_LINES, gating=1, base=0x2400, pitch=0x0100)
+    payloads = [block for zeros in ESCAPE_COUNTS for block in counted_escape_blocks(rng, zeros)]
+    payloads += [one_token_block(rng) for _ in range(16)]
+    payloads += [sparse_escape_block(rng, share) for share in (0.5, 0.8, 0.95, 1.0) for _ in range(4)]
+    payloads += interleave(rng, escape_error_blocks(rng))
+    rng.shuffle(payloads)
+    return [Phase(registers, place_all(Placement(rng), registers, payloads))]
+
+
 # WRITERS
 def write_top_case(name, phases, rng):
     engines = {revision: model.Engine(revision) for revision in REVISION_DIRS}
@@ -982,6 +992,38 @@ def write_top_case(name, phases, rng):
               write_file(CASE_DIR / (name + ".mem.hex"), memory[REVISION_A])]
     errors = sum(status.error for status in engines[REVISION_A].statuses)
     return "%-24s %5d blocks %4d errors  cfg %d in %d tiles %d mem %d" % (name, sent, errors, *counts)
+
+
+def write_revision_b_case(name, phases, rng):
+    engine = model.Engine(REVISION_B)
+    config, ingress, tiles = [], [], []
+    sent = 0
+    for phase in phases:
+        registers = phase.registers
+        writes = [(model.CONTROL, registers.control), (model.SURFACE_BASE, registers.base),
+                  (model.LINE_PITCH, registers.pitch), (model.COMMIT, sent)]
+        for address, data in writes:
+            engine.write_register(address, data)
+            config.append(cfg_line(address, data))
+        for payload, tile_x, tile_y in phase.blocks:
+            meta = model.pack_meta(payload.fmt, payload.length, tile_x, tile_y)
+            beats = beat_data(rng, payload)
+            check(payload, meta, beats, REVISION_B)
+            tiles.append(tile_line(engine.send_block(meta, beats)))
+            for k, beat in enumerate(beats):
+                beat_meta = meta if k == 0 else rng.getrandbits(32)
+                ingress.append(in_line(k == len(beats) - 1, beat_meta, beat))
+        sent += len(phase.blocks)
+
+    folder = REVISION_DIRS[REVISION_B]
+    header = REVISION_HEADERS[REVISION_B]
+    memory = [word_line(word) for word in engine.memory.image()]
+    counts = [write_file(folder / (name + ".cfg.hex"), config, header),
+              write_file(folder / (name + ".in.hex"), ingress, header),
+              write_file(folder / (name + ".tiles.hex"), tiles, header),
+              write_file(folder / (name + ".mem.hex"), memory, header)]
+    errors = sum(status.error for status in engine.statuses)
+    return "%-24s %5d blocks %4d errors  cfg %d in %d tiles %d mem %d" % (name + " (B)", sent, errors, *counts)
 
 
 def write_slice_case(name, blocks, rng):
@@ -1030,6 +1072,11 @@ TOP_CASES = {
     "slices": slices_case,
 }
 
+# Top cases of revision B alone, for its bench.
+REVISION_B_TOP_CASES = {
+    "escape": escape_case,
+}
+
 SLICE_CASES = {
     "slice_workload": slice_workload_case,
     "slice_zero_run": slice_zero_run_case,
@@ -1045,6 +1092,9 @@ def main():
     for name, build in TOP_CASES.items():
         rng = random.Random(zlib.crc32(name.encode()))
         print(write_top_case(name, build(rng), rng))
+    for name, build in REVISION_B_TOP_CASES.items():
+        rng = random.Random(zlib.crc32(name.encode()))
+        print(write_revision_b_case(name, build(rng), rng))
     for name, build in SLICE_CASES.items():
         rng = random.Random(zlib.crc32(name.encode()))
         print(write_slice_case(name, build(rng), rng))

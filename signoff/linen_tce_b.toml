@@ -1,4 +1,4 @@
-include = ["signoff/linen_tce.limits.toml", "signoff/linen_tce.slice_routed.toml", "signoff/linen_tce.common.toml"]
+include = ["signoff/linen_tce.limits.toml", "signoff/linen_tce.slice_$slice_stage.toml", "signoff/linen_tce.common.toml"]
 design = "designs/linen_tce_b.json"
 name = "linen_tce_b"
 
@@ -6,4 +6,5 @@ name = "linen_tce_b"
 # its views.
 [vars]
 slice_views = "build/orfs/results/asap7/tce_slice/revision_b"
+slice_stage = "routed"             # "ports" before the slice has views: its RTL's ports stand in
 top_variant = "base_post_b"        # the flow variant of the top's build

@@ -180,3 +180,48 @@
  
      if (errors == 0)
        $display("BENCH PASS");
+--- a/tb/linen_tce_tb.sv
++++ b/tb/linen_tce_tb.sv
+@@ -237,6 +237,7 @@
+     int position;
+     int values;
+     int count;
++    int width;                          // bits of a run, or of an escape
+ 
+     length = int'(meta[8:2]);
+     bits = (length + 1) * 8;
+@@ -265,14 +266,15 @@
+           else begin
+             if (position + 2 > bits)
+               return 3'd5;
+-            if (payload[position + 1])
+-              return 3'd3;
+-            if (position + 6 > bits)
++            width = payload[position + 1] ? 8 : 6;
++            if (position + width > bits)
+               return 3'd5;
+             count = int'(payload[position + 2 +: 4]) + 1;
++            if (payload[position + 1])
++              count += 16 * int'(payload[position + 6 +: 2]);
+             if (values + count > 64)
+               return 3'd4;
+-            position += 6;
++            position += width;
+             values += count;
+           end
+         end
+@@ -1364,7 +1366,13 @@
+         check_rate(block_total / 4, block_total - 1 - block_total / 20, RATED_LIMIT);
+         $display("FIGURE cycles %0d", core_cycle);
+       end
+-      "formats": run_stream("formats", "");
++      "formats": begin
++        run_stream("formats", "");
++        run_stream("revision_b/escape", "escape_cycles_per_block");
++        reg_poll(8'h10, 32'(tiles_retired));
++        reg_poll(8'h14, 32'(error_tiles_retired));
++        reg_poll(8'h18, last_error_log);
++      end
+       "mixed": run_stream("mixed", "mixed_cycles_per_block");
+       "planes8": run_stream("eight_plane", "planes8_cycles_per_block");
+       "geometry": begin
