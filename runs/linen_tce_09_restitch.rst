@@ -40,8 +40,8 @@ global route overflow                       220          0
 global route time                           46 min       3 min 42 s
 setup at global route, before repair        -1,262.5 ps  -101.1 ps
 hold at global route, before repair         -47.8 ps     -16.6 ps
-setup at global route, after repair                     +5.0 ps
-hold at global route, after repair                       +10.0 ps
+setup at global route, after repair         not run      +5.0 ps
+hold at global route, after repair          not run      +10.0 ps
 ==========================================  ===========  ===========
 
 The route's congestion report::

@@ -1,5 +1,5 @@
 Run linen_tce_15: the leveled top routed, to GDS and through the whole sign-off
-==============================================================================
+===============================================================================
 
 Variant ``r15`` at ba0b867, built on a new machine from committed files, the slice first:
 

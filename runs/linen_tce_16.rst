@@ -1,5 +1,5 @@
 Run linen_tce_16: the channel trees balanced after the leveling, the ECO from the global route
-=============================================================================================
+==============================================================================================
 
 Variant ``r16`` at 8de4060 (the slice's views of run linen_tce_15 kept in the build folder):
 ``make top-grt TOP_VARIANT=r16 TOP_CORES=3`` from synthesis, beside run 15's ECO, in 1 hour 33
@@ -117,16 +117,16 @@ copies).
 
 ``make flat-timing FLAT_JOBS=3 FLAT_OUT=build/flat_timing/r16_eco``: 0 passed, 6 failed.
 
-=========== ========= ========= ======== ========= ============= ============= ========= =========
-mode corner setup WNS setup TNS hold WNS  hold TNS  boundary hold boundary skew spine ins slice ins
-=========== ========= ========= ======== ========= ============= ============= ========= =========
-func SS     -12.2     -12.2     +7.6     0         +20.4         -73.2         583.8     594.6
-func FF     +146.5    0         -21.1    -618.7    -14.8         -54.6         374.5     371.9
-shift SS    +703.8    0         +7.6     0         +20.4         -73.2         583.8     594.6
-shift FF    +808.5    0         -21.1    -618.7    -14.8         -54.6         374.5     371.9
-capture SS  +703.8    0         +7.6     0         +20.4         -73.2         583.8     594.6
-capture FF  +808.5    0         -21.1    -618.7    -14.8         -54.6         374.5     371.9
-=========== ========= ========= ======== ========= ============= ============= ========= =========
+===========  =========  =========  ========  ========  =============  =============  =========  =========
+mode corner  setup WNS  setup TNS  hold WNS  hold TNS  boundary hold  boundary skew  spine ins  slice ins
+===========  =========  =========  ========  ========  =============  =============  =========  =========
+func SS      -12.2      -12.2      +7.6      0         +20.4          -73.2          583.8      594.6
+func FF      +146.5     0          -21.1     -618.7    -14.8          -54.6          374.5      371.9
+shift SS     +703.8     0          +7.6      0         +20.4          -73.2          583.8      594.6
+shift FF     +808.5     0          -21.1     -618.7    -14.8          -54.6          374.5      371.9
+capture SS   +703.8     0          +7.6      0         +20.4          -73.2          583.8      594.6
+capture FF   +808.5     0          -21.1     -618.7    -14.8          -54.6          374.5      371.9
+===========  =========  =========  ========  ========  =============  =============  =========  =========
 
 The setup miss is ``scan_in[29]`` into ``u_slice_7/u_realigner/wr_addr[7]`` SI: the top's wire
 into the slice pin arrives with 427 ps of slew at the slice's first hold buffer, which then takes

@@ -73,7 +73,7 @@ that went through (400a908) repairs hold with a 3 ps margin, under that register
 the scan inputs under the margin their own buffer before the hold repair.
 
 ECO (third try, 400a908)
----------------------
+------------------------
 
 - First global route: setup -36.4 ps, hold -0.0 ps; seven port buffers, eight clock sink buffers
   (clock pins at 50.0 to 78.1 ps of slew, among them ``g_ports[0].u_port/word_data[58]`` at
@@ -124,16 +124,16 @@ Flat timing
 
 ``make flat-timing FLAT_JOBS=3 FLAT_OUT=build/flat_timing/r17_eco``: 0 passed, 6 failed.
 
-=========== ========= ========= ======== ========= ============= ============= ========= =========
-mode corner setup WNS setup TNS hold WNS  hold TNS  boundary hold boundary skew spine ins slice ins
-=========== ========= ========= ======== ========= ============= ============= ========= =========
-func SS     -15.4     -15.4     -5.3     -5.3      +6.9          -89.1         595.4     591.5
-func FF     +167.7    0         -24.7    -1,109.4  -24.7         -67.1         380.8     370.6
-shift SS    +697.2    0         -5.3     -5.3      +6.9          -89.1         595.4     591.5
-shift FF    +804.9    0         -24.7    -1,109.4  -24.7         -67.1         380.8     370.6
-capture SS  +697.2    0         -5.3     -5.3      +6.9          -89.1         595.4     591.5
-capture FF  +804.9    0         -24.7    -1,109.4  -24.7         -67.1         380.8     370.6
-=========== ========= ========= ======== ========= ============= ============= ========= =========
+===========  =========  =========  ========  ========  =============  =============  =========  =========
+mode corner  setup WNS  setup TNS  hold WNS  hold TNS  boundary hold  boundary skew  spine ins  slice ins
+===========  =========  =========  ========  ========  =============  =============  =========  =========
+func SS      -15.4      -15.4      -5.3      -5.3      +6.9           -89.1          595.4      591.5
+func FF      +167.7     0          -24.7     -1,109.4  -24.7          -67.1          380.8      370.6
+shift SS     +697.2     0          -5.3      -5.3      +6.9           -89.1          595.4      591.5
+shift FF     +804.9     0          -24.7     -1,109.4  -24.7          -67.1          380.8      370.6
+capture SS   +697.2     0          -5.3      -5.3      +6.9           -89.1          595.4      591.5
+capture FF   +804.9     0          -24.7     -1,109.4  -24.7          -67.1          380.8      370.6
+===========  =========  =========  ========  ========  =============  =============  =========  =========
 
 The setup miss is ``scan_in[28]`` into ``u_slice_7/u_staging/record_addr0[5][13]``, a top port wire
 into a slice pin. The worst boundary pair is again ``u_slice_0/u_realigner/wr_data[58]`` into

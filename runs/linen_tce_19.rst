@@ -23,7 +23,7 @@ clock-to-output arcs to its earliest path     hold -14.3 ps at FF out of the sli
 slice scan ports at the mouth on the          ``scan_in[28]`` crossed the west channel and the
 slice's side nearest its scan pins            spine on a 309 ps port wire (flat setup -20.7 ps,
 (``pins.tcl``)                                run 17)
-placement blockages over the supply via      the routers of runs 15 to 17 left their last
+placement blockages over the supply via       the routers of runs 15 to 17 left their last
 columns at the four bank-group mouths         violations under the via stacks at (187.4, 137.8) um;
 (``stack_keepout.tcl``, POST_PDN_TCL): 8      run 17's second post-route round moved 32 cells off
 columns each, 32 in all                       them

@@ -27,17 +27,17 @@ Sign-off
 routing failed on that one violation, which is listed in ``signoff/pending``. The figures went
 to ``runs/signoff.csv``.
 
-======================  ===========  ===========
-figure                  run 05       run 06
-======================  ===========  ===========
-setup slack (ps)        +16.1        +14.6
-hold slack (ps)         +6.1         +6.1
-slew at SS              11 pins over passes
-port buffers            2 missing    passes
-routing violations      1            1
-cell area (um2)         5,821.3      5,821.8
-power (mW)              25.59        25.59
-======================  ===========  ===========
+======================  =============  ===========
+figure                  run 05         run 06
+======================  =============  ===========
+setup slack (ps)        +16.1          +14.6
+hold slack (ps)         +6.1           +6.1
+slew at SS              11 pins over   passes
+port buffers            2 missing      passes
+routing violations      1              1
+cell area (um2)         5,821.3        5,821.8
+power (mW)              25.59          25.59
+======================  =============  ===========
 
 The views of this variant give a mean clock arrival of 234.6 ps at SS, 148.4 ps at FF and
 179.5 ps at the typical corner.

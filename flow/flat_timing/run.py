@@ -67,9 +67,19 @@ class MissingFile(Exception):
 
 
 # MODES
+# The top's modes stand in its sign-off configuration or in a file that it includes.
 def modes():
-    config = tomllib.loads((ROOT / "signoff" / f"{TOP}.toml").read_text())
-    return {entry["name"]: entry for entry in config.get("mode", [])}
+    found = {}
+    pending = [ROOT / "signoff" / f"{TOP}.toml"]
+    while pending:
+        config = tomllib.loads(pending.pop(0).read_text())
+        for entry in config.get("mode", []):
+            found[entry["name"]] = entry
+        include = config.get("include", [])
+        for name in [include] if isinstance(include, str) else include:
+            if "$" not in name:
+                pending.append(ROOT / name)
+    return found
 
 
 def tcl_list(items):
