@@ -70,8 +70,8 @@ escape (revision B)    1, 1        6-bit c       c + 1 zeros      8
 
 The block ends when exactly 64 values have been produced, and later bits are ignored. The RTL
 implements revision A. Revision B is a patch of the slice's RTL and bench (``make revision-b``
-builds both in copies), to be applied to the frozen slice database by a functional ECO. The patch
-and its bench exist; the ECO on the database has not been written.
+builds both in copies), applied to the frozen slice database by a functional ECO
+(``make revision-b-layout``).
 
 Tiles and addresses
 -------------------
@@ -297,9 +297,17 @@ gives 16.000 for 15 such pairs).
 
 Yosys's generic synthesis of the decoder with its assembly buffer gives 4,845 cells for revision A
 and 4,933 for revision B. That is a net count in generic cells, so it bounds the cells added from
-below and says nothing of the cells moved. The count against the limit of 400 added or moved slice
-cells comes from the ECO on the routed database, which has not been written. The slice's routed
-timing is to report the loop's slack in both revisions; only revision A's exists.
+below and says nothing of the cells moved.
+
+The ECO works on the routed database of revision A. Revision B's synthesis differs from it at 77
+register inputs, whose cones of 48 to 595 cells cannot be copied within 400 cells, so the patch is
+a set of recipes: each keeps revision A's value of a net or register input and selects revision
+B's on an escape, with operands taken from routed nets that carry them (found by simulating both
+netlists). It adds 160 gates and two tie cells, removes 8 gates left without loads, and moves no
+cell. New cells go to the centre of their nets and are legalised with all others locked, and only
+the changed nets are routed again. The select lengthens the fill end and the pointer's escape leg,
+so every RVT gate on a path within 15 ps of the period is then swapped to LVT, which moves no cell
+or wire. The loop's routed slack at SS is +58.4 ps in revision A and +23.3 ps in revision B.
 
 Floorplan
 ---------
@@ -560,7 +568,7 @@ count 70%, or 306 tracks. M2 is left to the cells at the mouths.
 =================================================  =======  =============
 channel                                            signals  use of tracks
 =================================================  =======  =============
-one bank group and one slice's scan ports         159      52%
+one bank group and one slice's scan ports          159      52%
 ingress half and one slice's scan ports            155      51%
 west middle (register port, clocks, resets, scan)  96       31%
 east middle (tile status, scan outputs)            41       13%
