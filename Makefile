@@ -23,7 +23,7 @@ SLICE_CI = build/orfs/results/asap7/tce_slice/ci
 
 .PHONY: ci-model ci-function ci-revision-b ci-slice ci-top
 
-ci: ci-model reset-x check-vt-bad scan-flush-unit ci-function ci-revision-b ci-slice ci-top
+ci: ci-model reset-x reset-x-revision-b check-vt-bad scan-flush-unit ci-function ci-revision-b ci-slice ci-top
 
 ci-model:
 	python3 tests/test_model.py
@@ -87,8 +87,10 @@ signoff: signoff-build
 	signoff run signoff/tce_slice_b.toml -j $(NUM_CORES) --record || status=1; \
 	signoff run signoff/linen_tce_b.toml -D top_variant=$(TOP_VARIANT)_post_b -j $(NUM_CORES) --record || status=1; \
 	$(MAKE) scan-flush-slice scan-flush-top || status=1; \
+	$(MAKE) scan-flush-slice SCAN_FLUSH_SLICE=build/signoff/tce_slice_b/layout/final.v || status=1; \
 	$(MAKE) flat-timing || status=1; \
-	$(MAKE) reset-x || status=1; \
+	$(MAKE) flat-timing FLAT_TOP_RUN=build/signoff/linen_tce_b FLAT_SLICE_RUN=build/signoff/tce_slice_b FLAT_OUT=build/flat_timing/revision_b || status=1; \
+	$(MAKE) reset-x reset-x-revision-b || status=1; \
 	python3 flow/check_vt.py build/signoff/linen_tce/layout/final.v build/signoff/tce_slice/layout/final.v || status=1; \
 	python3 flow/check_vt.py build/signoff/linen_tce_b/layout/final.v build/signoff/tce_slice_b/layout/final.v || status=1; \
 	nice openroad -no_init -exit -python flow/check_floorplan.py --routed $(SLICE_FINAL)/6_final.odb $(SLICE_SYNTH) || status=1; \

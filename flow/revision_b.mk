@@ -122,3 +122,9 @@ top-revision-b:
 	  cp $(TOP_WORK)/results/asap7/linen_tce/$(TOP_REVISION_B_SOURCE)/$$name $(TOP_REVISION_B_RESULTS)/; \
 	done
 	$(TOP_ORFS) FLOW_VARIANT=$(TOP_REVISION_B_VARIANT) SLICE_VIEWS=$(REVISION_B_RESULTS) do-gds
+
+# FOUR-STATE RESET CHECK OF REVISION B
+.PHONY: reset-x-revision-b
+
+reset-x-revision-b: revision-b
+	python3 tests/reset_x/run.py --rtl $(REVISION_B_RTL) --name revision_b

@@ -39,11 +39,11 @@ def sram_model():
 
 
 # RTL
-def rtl_files(work, inject):
-    files = sorted((ROOT / "rtl").glob("*.sv"))
+def rtl_files(rtl, work, inject):
+    files = sorted(rtl.glob("*.sv"))
     if not inject:
         return files
-    lines = (ROOT / "rtl" / INJECT_FILE).read_text().splitlines(keepends=True)
+    lines = (rtl / INJECT_FILE).read_text().splitlines(keepends=True)
     kept = [line for line in lines if INJECT_LINE not in line]
     if len(kept) != len(lines) - 1:
         sys.exit(f"reset_x: {INJECT_LINE} not found once in {INJECT_FILE}")
@@ -88,11 +88,16 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--inject-x", action="store_true",
                         help="remove the reset of the flop behind in_ready")
+    parser.add_argument("--rtl", default="rtl", help="RTL folder, from the repository root")
+    parser.add_argument("--name", default="", help="build subfolder of this run")
     options = parser.parse_args()
 
-    work = BUILD / "inject" if options.inject_x else BUILD
+    rtl = ROOT / options.rtl
+    if not (rtl / "linen_tce.sv").is_file():
+        sys.exit(f"reset_x: no linen_tce.sv in {options.rtl}")
+    work = BUILD / options.name / ("inject" if options.inject_x else "")
     work.mkdir(parents=True, exist_ok=True)
-    sources = rtl_files(work, options.inject_x) + [sram_model(), BENCHES / "icg_model.v"]
+    sources = rtl_files(rtl, work, options.inject_x) + [sram_model(), BENCHES / "icg_model.v"]
 
     images = {top: compile_bench(top, sources, work) for top in dict(RUNS)}
     results = [run_bench(top, plusarg, images[top], work) for top, plusarg in RUNS]
