@@ -7,7 +7,7 @@ SLICE_FLOW = nice make -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(SLICE_CONFIG) NU
              FLOW_VARIANT=$(SLICE_VARIANT) DONT_USE_CELLS='$(ASAP7_DONT_USE)'
 
 .PHONY: slice-gpl-check slice-synth slice-floorplan slice-gpl slice-place slice-timing slice-cts slice-route \
-        slice-eco slice-abstract slice-views slice-check slice-early slice-signoff
+        slice-eco slice-abstract slice-views slice-check slice-early slice-signoff slice-loop
 
 slice-synth:
 	$(SLICE_FLOW) synth
@@ -57,6 +57,13 @@ slice-views:
 	$(SLICE_ECO_FLOW) run CORNERS=slow RUN_SCRIPT=$(CURDIR)/flow/tce_slice/views.tcl RUN_LOG_NAME_STEM=7_views_slow
 	$(SLICE_ECO_FLOW) run CORNERS=fast RUN_SCRIPT=$(CURDIR)/flow/tce_slice/views.tcl RUN_LOG_NAME_STEM=7_views_fast
 	$(SLICE_ECO_FLOW) run CORNERS=typical RUN_SCRIPT=$(CURDIR)/flow/tce_slice/views.tcl RUN_LOG_NAME_STEM=7_views_typical
+
+# The pointer loop's slack on the routed parasitics of a finished variant (eco, or revision_b).
+SLICE_LOOP_VARIANT ?= $(SLICE_ECO_VARIANT)
+
+slice-loop:
+	$(SLICE_FLOW) FLOW_VARIANT=$(SLICE_LOOP_VARIANT) run RUN_SCRIPT=$(CURDIR)/flow/tce_slice/loop_report.tcl \
+	  RUN_LOG_NAME_STEM=6_loop
 
 slice-check: slice-place
 	nice openroad -no_init -exit -python flow/check_floorplan.py $(SLICE_RESULTS)/3_place.odb
