@@ -447,3 +447,33 @@ The history that the README once carried is in ``history.rst``.
      - 0
      - 6684
      - 5cca14c (flow), ce15851 (sign-off)
+   * - tce_slice_b_01 (patch routed, before the swap)
+     - tce_slice (revision B)
+     - functional patch on revision A's routed slice (160 gates, 2 tie cells, 8 removed, none moved), routed in 6 passes to no violation
+     - -35.1 (flow, routed); loop -8.9
+     -
+     - +6.1 (flow, routed)
+     - 0
+     - 0 (router)
+     -
+     - 51cb09a
+   * - tce_slice_b_01
+     - tce_slice (revision B)
+     - 35 gates swapped to LVT, views; SIGNOFF PASS, 29 checks (eco_cells 162 of 400)
+     - +15.7 (sign-off); loop +23.3
+     - 0
+     - +6.1 (sign-off)
+     - 0
+     - 0
+     - 5838 (sign-off cell area)
+     - 51cb09a (flow), e8867f7 (sign-off)
+   * - linen_tce_21 (revision B top, r21_fill_b)
+     - linen_tce (revision B)
+     - r21_fill streamed with revision B's slice; SIGNOFF PASS, 29 checks; flat timing fails (hold -1.2 ps FF est., boundary skew 42.4/48.4 ps)
+     - +5.6 (sign-off)
+     - 0
+     - +4.1 (sign-off)
+     - 0
+     - 0
+     - 6684
+     - 808265a (sign-off)

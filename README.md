@@ -20,7 +20,9 @@ review of the plan is in `doc/design_review.rst`.
 ## Targets and results
 
 Figures come from the run and commit named beside them; `runs/README.rst` has the table of runs.
-A dash means not measured yet. Every result is of revision A: revision B exists as an RTL and bench patch, not as a layout.
+A dash means not measured yet. Results are of revision A unless revision B is named. Revision B (the
+escape token) is a functional ECO on revision A's routed slice; the top of revision B is revision
+A's top database with revision B's slice, and its figures equal revision A's top figures.
 
 Two kinds of figure are estimates. The slice's SRAM (`fakeram_256x64`) has a typical view only
 (0.7 V, 25 C), read at SS and FF with a derate of 1.10 late and 0.90 early, while the kit's own
@@ -41,30 +43,32 @@ fill does not change.
 
 | target | specification | tce_slice | linen_tce | run, commit |
 |---|---|---|---|---|
-| clk_core at SS, setup WNS (5% OCV, 27 ps uncertainty) | 909 ps | revision A: +14.6 ps (est.), sign-off, routed, every mode | +5.6 ps (est.), whole sign-off run of `r21_fill`, every mode; flat timing +5.6 ps (est.; func, SS) | slice: tce_slice_07 at 14b2a28, again at ba0b867 and at 4942971; top: `r21_fill`, `signoff run` at ce15851, `make flat-timing` on `r21_post` at 34e9ec2 |
-| hold at FF (8 ps uncertainty) | met | revision A: +6.1 ps (est.), sign-off | +4.1 ps (est.), whole sign-off run of `r21_fill`, every mode and corner; flat timing -1.4 ps (est.) at FF (TNS -2.7 ps, four endpoints out of the slices) | same |
-| zero-run pointer loop | one cycle | revision A: met (setup passes at sign-off; the loop touches no SRAM pin); +96.8 ps when placed; revision B not laid out | | tce_slice_06; `make slice-timing` at 889dc63 |
-| throughput, `FIGURE cycles_per_block` | top 2.0, slice 16 | 16.0 | 2.000 | `signoff run --only bench` at 79e67c4 and (top) 29b8e05, slice in tce_slice_07 |
+| clk_core at SS, setup WNS (5% OCV, 27 ps uncertainty) | 909 ps | revision A: +14.6 ps (est.), sign-off, routed, every mode; revision B: +15.7 ps (est.) | +5.6 ps (est.), whole sign-off run of `r21_fill`, every mode, the same with revision B; flat timing +5.6 ps (est.; func, SS), the same with revision B | slice: tce_slice_07 at 14b2a28, again at ba0b867 and at 4942971; revision B: tce_slice_b_01, `signoff run` at e8867f7; top: `r21_fill`, `signoff run` at ce15851, `make flat-timing` on `r21_post` at 34e9ec2; `r21_fill_b` at 808265a |
+| hold at FF (8 ps uncertainty) | met | revision A: +6.1 ps (est.), sign-off; revision B: +6.1 ps (est.) | +4.1 ps (est.), whole sign-off run of `r21_fill`, every mode and corner, the same with revision B; flat timing -1.4 ps (est.) at FF (TNS -2.7 ps, four endpoints out of the slices), -1.2 ps (est.) with revision B | same |
+| zero-run pointer loop | one cycle | revision A: met, +58.4 ps routed (+96.8 ps when placed); revision B: met, +23.3 ps routed (-8.9 ps before its LVT swap); the loop touches no SRAM pin | | `make slice-loop` (routed parasitics, SS) on the delivered slice and on revision B (`SLICE_LOOP_VARIANT=revision_b`), tce_slice_b_01; placed: `make slice-timing` at 889dc63 |
+| throughput, `FIGURE cycles_per_block` | top 2.0, slice 16 | 16.0, revision B 16.0 | 2.000, revision B 2.000 | `signoff run --only bench` at 79e67c4 and (top) 29b8e05, slice in tce_slice_07; revision B in its whole sign-off runs |
 | mixed stream (one 64-token zero-run block in 16) | reported | | 3.87 | same |
 | eight-plane blocks (three beats) | reported | | 3.00 | same |
 | unaligned tiles | reported | 18 to 32 cycles a block | 3.00 (one-line tiles) | same |
-| cells | 22,000 a slice, 17,000 top | 41,751 at synthesis, 42,587 routed | 29,742 at synthesis with the register-reset fix, 43,537 routed | slice: sign-off's size check at 4942971, routed tce_slice_06; top: sign-off's size and placement figures of `r21_fill` at ce15851 |
-| SLVT share | at most 25% | 0% routed | 0% (43,537 cells: 13,216 LVT, 30,321 RVT); 0% in all (384,233 cells) | `flow/check_vt.py` on the sign-off netlists of the slice at ba0b867 and `r21_post` at 34e9ec2 |
+| cells | 22,000 a slice, 17,000 top | 41,751 at synthesis, 42,587 routed; revision B 41,766 at synthesis, 42,741 routed, of which the ECO added 162 and moved none (at most 400 added or moved) | 29,742 at synthesis with the register-reset fix, 43,537 routed | slice: sign-off's size check at 4942971, routed tce_slice_06; top: sign-off's size and placement figures of `r21_fill` at ce15851 |
+| SLVT share | at most 25% | 0% routed; revision B 0% (17,319 LVT, 25,422 RVT) | 0% (43,537 cells: 13,216 LVT, 30,321 RVT); 0% in all (384,233 cells) | `flow/check_vt.py` on the sign-off netlists of the slice at ba0b867 and `r21_post` at 34e9ec2 |
 | utilization | slice starts at 48% | 48.0% at the start, 54% routed | 72.9% routed, slices counted as macros (std cells 6,684 um2, slices 111,475 um2, die 162,599 um2) | `flow/check_floorplan.py --routed` on the delivered slice at a028c3d; top: `r21_fill` whole sign-off run at ce15851 |
 | top channels | at most 12 um, five a side | | 11.71 to 11.92 um | `make top-place` at 0478619 |
 | routing layers | slice M6, top M7 | M6 | M7 | flow settings, `flow/check_settings.py` |
-| static IR drop | 3% a rail (1% slice, 2% top) | 0.37% (VDD), 0.36% (VSS), sign-off | 1.40%, sign-off, M7 every 5.12 um and 2.0 um M9 straps | tce_slice_06, same in tce_slice_07; top: `r21_fill` whole sign-off run at ce15851 |
-| registers on both sides of a slice boundary | within 20 ps | 472 boundary registers within 20.2 ps at SS (229.8 to 250.0 ps) | missed: 42.3 ps at SS and 48.7 ps at FF at the worst pair in flat timing of `r21_post`, every mode (89.2 and 67.1 ps on `r17_post3`) | `make flat-timing` on `r21_post` at 34e9ec2; slice views at ba0b867, the same from `make slice-abstract` at 570c70e |
+| static IR drop | 3% a rail (1% slice, 2% top) | 0.37% (VDD), 0.36% (VSS), sign-off; revision B 0.38% | 1.40%, sign-off, M7 every 5.12 um and 2.0 um M9 straps | tce_slice_06, same in tce_slice_07; top: `r21_fill` whole sign-off run at ce15851 |
+| registers on both sides of a slice boundary | within 20 ps | 472 boundary registers within 20.2 ps at SS (229.8 to 250.0 ps) | missed: 42.3 ps at SS and 48.7 ps at FF at the worst pair in flat timing of `r21_post`, every mode (89.2 and 67.1 ps on `r17_post3`); 42.4 and 48.4 ps with revision B | `make flat-timing` on `r21_post` at 34e9ec2; slice views at ba0b867, the same from `make slice-abstract` at 570c70e |
 | port registers against the mean arrival | sign-off's bar (45 ps) | 16.4 ps | met: 37.9 ps, sign-off's clocks check (clock slew 49.2 ps, mean arrival 565.6 ps at SS) | tce_slice_07; top: `r21_fill` whole sign-off run at ce15851 |
 | port budgets | in 450, smem 400, tile 350, tex 320 ps, reg 2 ns | slice's own: 545 ps in, 500 ps out, met (est.) | met (est.) in sign-off's slack, sdc and constrained checks of `r21_fill` (setup +5.6 ps at SS); `signoff --early` passes | tce_slice_06, `make ci`; top: `r21_fill` whole sign-off run at ce15851 |
 
 The slice's revision A is signed off: its whole sign-off run ends in SIGNOFF PASS (run
 tce_slice_07; rebuilt from committed files at 3a5ff17, at ba0b867 and by `make slice-abstract` at
 570c70e, signed off again at 4942971, each time with the same figures). The top's whole sign-off
-run on `r21_fill` (at ce15851) ends in SIGNOFF PASS, 29 checks passed. The design as a whole
-is not signed off: flat timing, which the command does not run, fails on `r21_post` with hold at
-FF out of the slices (-1.4 ps, est.) and skew across the slice boundary (42.3 ps at SS, 48.7 ps at FF,
-against 20 ps), and revision B has no layout. The top's LEF abstract and SS,
+run on `r21_fill` (at ce15851) ends in SIGNOFF PASS, 29 checks passed. Revision B's slice
+(`signoff/tce_slice_b.toml`, run tce_slice_b_01) and its top (`signoff/linen_tce_b.toml` on
+`r21_fill_b`) each end in SIGNOFF PASS, 29 checks passed. The design as a whole is not signed off
+in either revision: flat timing, which the command does not run, fails with hold at FF out of the
+slices (-1.4 ps, est.; -1.2 ps with revision B) and skew across the slice boundary (42.3 ps at SS,
+48.7 ps at FF, against 20 ps). The top's LEF abstract and SS,
 FF and TT Liberty views are built (`make top-views` on `r21_post`).
 
 ## What is closed and what is open
@@ -75,8 +79,9 @@ Closed:
   sign-off run passes all 28 checks (run tce_slice_07, again at 4942971). Its floorplan rules
   after routing (`flow/check_floorplan.py --routed`: SRAM orientation and clearance, halo and
   keep-out free of cells, pin sides and layers, chains) pass on the delivered database.
-- Both levels and the slice's revision B pass `signoff run --only lock,design,bench,coverage,mutants`;
-  `make ci` from a clean clone with an empty HOME passed at ce15851 (53 minutes beside a sign-off
+- Both levels and the slice's revision B pass `signoff run --only lock,design,bench,coverage,mutants`,
+  and the top of revision B `--only lock,design,bench`;
+  `make ci` from a clean clone with an empty HOME passed at e8867f7 (34 minutes beside a sign-off
   run at 12 jobs; 18 minutes alone at 23229fc).
 - A write raised in the first three `clk_reg` cycles after a register reset is no longer lost
   (29b8e05): the top bench's `reset_register` run writes and reads back CONTROL, SURFACE_BASE and
@@ -90,26 +95,32 @@ Closed:
 - The top, revision A: routed with the register-reset fix (run linen_tce_21, `r21_fill`), with
   its GDS, LEF abstract and SS, FF and TT Liberty views; its whole sign-off run passes all 29
   checks (at ce15851), and its floorplan rules (`flow/check_floorplan_top.py`, 124 rows) pass.
+- Revision B, the escape token, by functional ECO on revision A's routed slice
+  (`make revision-b-layout`, run tce_slice_b_01): 160 gates and two tie cells added, 8 gates
+  removed, no cell moved, the changed nets routed again with no violation, and 35 gates on paths
+  under 15 ps swapped to LVT. Its whole sign-off run passes all 29 checks, with the `[frozen]`
+  table on revision A's database (ports, clock tree, pins and outline kept) and the goal
+  `eco_cells` (162 of at most 400). Its views match revision A's within 0.1 ps, and the top of
+  revision B (`make top-revision-b`, `r21_fill_b`) passes its whole sign-off run
+  (`signoff/linen_tce_b.toml`, 29 checks) with the revision B bench, which streams a top case of
+  103 escape blocks. Its own checks pass: the scan flush of the slice's four chains, the
+  four-state reset check (`make reset-x-revision-b`) and the SLVT share (0%).
 - RTL freeze is declared at 8e9e067; two changes have followed, a third done register (79e67c4)
   and the register-reset fix (29b8e05).
 
-Open (`signoff/pending` has the rows `flat_timing` and `revision_b`):
+Open (`signoff/pending` has the row `flat_timing`):
 
-- Revision B (the escape token by ECO on the frozen slice) exists as patches of the slice's RTL
-  and bench (`eco/revision_b`, built by `make revision-b` into `build/revision_b`), with revision
-  B cases from the model (`tests/cases/revision_b`) and its own sign-off configuration
-  (`signoff/tce_slice_b.toml`, with a `[frozen]` table on revision A's routed slice). Its function
-  checks (`signoff run signoff/tce_slice_b.toml --only lock,design,bench,coverage,mutants`) pass,
-  with the same two surviving mutants as revision A, and `make ci` runs them. No flop is added;
-  the patch also holds the assembly buffer's fill while an escape reaches rows of the previous
-  block (`doc/design_review.rst`, row 25). The ECO that applies the change to the routed slice
-  database has not been written, so revision B has no layout, views or sign-off of either level,
-  and its loop slack is not known.
 - Flat timing of `r21_post` fails: hold at FF misses by 1.4 ps (est.) on four endpoints out of
   the slices (TNS -2.7 ps, the worst `g_ports[0].u_port/word_data[51]`), and registers across a slice
   boundary are up to 42.3 ps apart at SS and 48.7 ps at FF, against 20 ps; setup is met (+5.6 ps, est.).
   The post-route round's hold step for flat timing (`TOP_POST_FLAT_HOLD`) has not been run on a
   routed database. Run linen_tce_17's last layout had -20.7 ps and -14.3 ps (est.) and 89.2 ps.
+  With revision B's slice (`r21_fill_b`) it fails in the same way: hold -1.2 ps (est.) on two
+  endpoints, boundary skew 42.4 ps at SS and 48.4 ps at FF, setup +5.6 ps (est.).
+- The patch, ECO and route stages of run tce_slice_b_01 ran before their scripts landed (the same
+  scripts but for message numbers), and `make revision-b-patch` at 51cb09a gave the same patch.
+  `make revision-b-layout` as a whole, like `make signoff`, has not been run from a clean
+  checkout.
 - Run 21 took the layout from its global route to sign-off (`runs/linen_tce_21.rst`): the ECO
   left 5 router violations, and the post-route round none. The first whole sign-off run, on
   `r21_post`, failed LVS on 1,303 n-wells that the via-column keep-outs had cut off from every
@@ -144,7 +155,8 @@ copied here.
     make ci
 
 `.ci/run` calls it. It runs the model's tests, the four-state reset check, the function checks of
-both levels and of the slice's revision B (`signoff run --only lock,design,bench,coverage,mutants`), the slice through placement
+both levels and of the slice's revision B (`signoff run --only lock,design,bench,coverage,mutants`),
+the top of revision B (`--only lock,design,bench`), the four-state reset check of revision B, the slice through placement
 with its gate on unconstrained endpoints, constraints that match nothing, illegal macros and
 unconnected supplies, `signoff run --early` on the placed slice and on the top's synthesized
 netlist, and the floorplan, scan and settings checks (`flow/check_floorplan.py`,
@@ -165,9 +177,11 @@ again, and the LVT swap of drivers near their slew limit and of RVT cells on rou
 port buffers, slew repeaters, hold delay cells, cells off the via stacks under the router's last
 violations, with only the touched nets routed again, and last the via-column keep-outs removed
 and their rows filled), and its LEF abstract and SS, FF and TT
-timing views are written from that round's database (`make top-views`). The target then runs the
-sign-off command at each level with `--record`, then the scan, flat timing, reset, SLVT and
-floorplan checks (the slice's on its delivered, routed database with `--routed`). It takes hours,
+timing views are written from that round's database (`make top-views`). Revision B is then made
+on the delivered slice (`make revision-b-layout`: its synthesis, the functional patch, the ECO
+placement and route, the LVT swap under 15 ps and the views), and the top's database is streamed
+again with it (`make top-revision-b`). The target then runs the sign-off command on both levels of
+both revisions with `--record`, then the scan, flat timing, reset, SLVT and floorplan checks (the slice's on its delivered, routed database with `--routed`). It takes hours,
 runs outside CI, and wants the whole machine; every stage of the top runs at 8 threads, since the
 ECO's router peaked at 46.2 GB at 10 threads in run linen_tce_19. `TOP_DRT_END_ITER` bounds the router's passes (64 by default, 25 in
 `make signoff`). `make top-refill` makes that fill on a variant finished before it. `TOP_POST_FLAT_HOLD` gives a post-route round the hold endpoints that flat timing
@@ -185,7 +199,7 @@ database. Scripts that the flow runs must not be edited while it runs.
 | `constraints/` | SDC by level and mode |
 | `flow/` | ORFS configurations and hooks, check scripts |
 | `designs/`, `signoff/` | sign-off configurations, locked limits, pending items |
-| `eco/` | the revision B patches of the slice's RTL and bench |
+| `eco/` | the revision B patches of the slice's RTL and of both benches |
 | `doc/` | specification, interface, review, images |
 | `runs/` | the table of runs, a record of each run that decided something, the history |
 
