@@ -109,7 +109,7 @@ revision-b-layout: revision-b-synth
 
 # TOP WITH REVISION B
 # The top changes only through the slice's views: its database is the delivered one, streamed
-# again with revision B's slice and signed off with its views.
+# again with revision B's slice, signed off with its views, and given its own hand-off views.
 TOP_REVISION_B_SOURCE ?= $(TOP_VARIANT)_post
 TOP_REVISION_B_VARIANT ?= $(TOP_REVISION_B_SOURCE)_b
 TOP_REVISION_B_RESULTS = $(TOP_WORK)/results/asap7/linen_tce/$(TOP_REVISION_B_VARIANT)
@@ -122,6 +122,7 @@ top-revision-b:
 	  cp $(TOP_WORK)/results/asap7/linen_tce/$(TOP_REVISION_B_SOURCE)/$$name $(TOP_REVISION_B_RESULTS)/; \
 	done
 	$(TOP_ORFS) FLOW_VARIANT=$(TOP_REVISION_B_VARIANT) SLICE_VIEWS=$(REVISION_B_RESULTS) do-gds
+	$(MAKE) --no-print-directory top-views TOP_VIEWS_VARIANT=$(TOP_REVISION_B_VARIANT) SLICE_VIEWS=$(REVISION_B_RESULTS) TOP_CORES=8
 
 # FOUR-STATE RESET CHECK OF REVISION B
 .PHONY: reset-x-revision-b
