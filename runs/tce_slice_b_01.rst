@@ -99,6 +99,9 @@ streams ``tests/cases/revision_b/escape`` (103 blocks, 26 errors); that bench fa
 RTL. ``signoff run signoff/linen_tce_b.toml -D top_variant=r21_fill_b -j 12 --record`` at 808265a
 took 61 minutes and ended in ``SIGNOFF PASS linen_tce_b: 29 passed``, with every figure equal to
 ``r21_fill``'s (setup +5.6 ps at SS, hold +4.1 ps at FF, port skew 37.9 ps, IR drop 1.40%, DRC 0).
+Its LEF abstract and SS, FF and TT views (``make top-views TOP_VIEWS_VARIANT=r21_fill_b
+SLICE_VIEWS=build/orfs/results/asap7/tce_slice/revision_b``, 3 minutes, flow at ff2e46c) give the
+same mean ``clk_core`` arrival as revision A's (565.6, 360.7 and 435.6 ps).
 
 Flat timing with revision B (``make flat-timing FLAT_TOP_RUN=build/signoff/linen_tce_b
 FLAT_SLICE_RUN=build/signoff/tce_slice_b``, at 964485a) fails as revision A's does: setup +5.6 ps
