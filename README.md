@@ -45,7 +45,7 @@ fill does not change.
 |---|---|---|---|---|
 | clk_core at SS, setup WNS (5% OCV, 27 ps uncertainty) | 909 ps | revision A: +14.6 ps (est.), sign-off, routed, every mode; revision B: +15.7 ps (est.) | +5.6 ps (est.), whole sign-off run of `r21_fill`, every mode, the same with revision B; flat timing +5.6 ps (est.; func, SS), the same with revision B | slice: tce_slice_07 at 14b2a28, again at ba0b867 and at 4942971; revision B: tce_slice_b_01, `signoff run` at e8867f7; top: `r21_fill`, `signoff run` at ce15851, `make flat-timing` on `r21_post` at 34e9ec2; `r21_fill_b` at 808265a |
 | hold at FF (8 ps uncertainty) | met | revision A: +6.1 ps (est.), sign-off; revision B: +6.1 ps (est.) | +4.1 ps (est.), whole sign-off run of `r21_fill`, every mode and corner, the same with revision B; flat timing -1.4 ps (est.) at FF (TNS -2.7 ps, four endpoints out of the slices), -1.2 ps (est.) with revision B | same |
-| zero-run pointer loop | one cycle | revision A: met, +58.4 ps routed (+96.8 ps when placed); revision B: met, +23.3 ps routed (-8.9 ps before its LVT swap); the loop touches no SRAM pin | | `make slice-loop` (routed parasitics, SS) on the delivered slice and on revision B (`SLICE_LOOP_VARIANT=revision_b`), tce_slice_b_01; placed: `make slice-timing` at 889dc63 |
+| zero-run pointer loop | one cycle | revision A: met, +58.4 ps routed (+96.8 ps when placed); revision B: met, +23.3 ps routed (-8.9 ps before its LVT swap); the loop touches no SRAM pin | | `make slice-loop` (routed parasitics, SS) on the delivered slice and on revision B (`SLICE_LOOP_VARIANT=revision_b`) at bb980ae, tce_slice_b_01; placed: `make slice-timing` at 889dc63 |
 | throughput, `FIGURE cycles_per_block` | top 2.0, slice 16 | 16.0, revision B 16.0 | 2.000, revision B 2.000 | `signoff run --only bench` at 79e67c4 and (top) 29b8e05, slice in tce_slice_07; revision B in its whole sign-off runs |
 | mixed stream (one 64-token zero-run block in 16) | reported | | 3.87 | same |
 | eight-plane blocks (three beats) | reported | | 3.00 | same |
@@ -56,7 +56,7 @@ fill does not change.
 | top channels | at most 12 um, five a side | | 11.71 to 11.92 um | `make top-place` at 0478619 |
 | routing layers | slice M6, top M7 | M6 | M7 | flow settings, `flow/check_settings.py` |
 | static IR drop | 3% a rail (1% slice, 2% top) | 0.37% (VDD), 0.36% (VSS), sign-off; revision B 0.38% | 1.40%, sign-off, M7 every 5.12 um and 2.0 um M9 straps | tce_slice_06, same in tce_slice_07; top: `r21_fill` whole sign-off run at ce15851 |
-| registers on both sides of a slice boundary | within 20 ps | 472 boundary registers within 20.2 ps at SS (229.8 to 250.0 ps) | missed: 42.3 ps at SS and 48.7 ps at FF at the worst pair in flat timing of `r21_post`, every mode (89.2 and 67.1 ps on `r17_post3`); 42.4 and 48.4 ps with revision B | `make flat-timing` on `r21_post` at 34e9ec2; slice views at ba0b867, the same from `make slice-abstract` at 570c70e |
+| registers on both sides of a slice boundary | within 20 ps | 472 boundary registers within 20.2 ps at SS (229.8 to 250.0 ps) | missed: 42.3 ps at SS and 48.7 ps at FF at the worst pair in flat timing of `r21_post`, every mode (89.2 and 67.1 ps on `r17_post3`); 42.4 and 48.4 ps with revision B | `make flat-timing` on `r21_post` at 34e9ec2, and on the sign-off folders of revision B at 964485a; slice views at ba0b867, the same from `make slice-abstract` at 570c70e |
 | port registers against the mean arrival | sign-off's bar (45 ps) | 16.4 ps | met: 37.9 ps, sign-off's clocks check (clock slew 49.2 ps, mean arrival 565.6 ps at SS) | tce_slice_07; top: `r21_fill` whole sign-off run at ce15851 |
 | port budgets | in 450, smem 400, tile 350, tex 320 ps, reg 2 ns | slice's own: 545 ps in, 500 ps out, met (est.) | met (est.) in sign-off's slack, sdc and constrained checks of `r21_fill` (setup +5.6 ps at SS); `signoff --early` passes | tce_slice_06, `make ci`; top: `r21_fill` whole sign-off run at ce15851 |
 
@@ -68,8 +68,8 @@ run on `r21_fill` (at ce15851) ends in SIGNOFF PASS, 29 checks passed. Revision 
 `r21_fill_b`) each end in SIGNOFF PASS, 29 checks passed. The design as a whole is not signed off
 in either revision: flat timing, which the command does not run, fails with hold at FF out of the
 slices (-1.4 ps, est.; -1.2 ps with revision B) and skew across the slice boundary (42.3 ps at SS,
-48.7 ps at FF, against 20 ps). The top's LEF abstract and SS,
-FF and TT Liberty views are built (`make top-views` on `r21_post`).
+48.7 ps at FF, against 20 ps). The top's LEF abstract and SS, FF and TT Liberty views are built
+for both revisions (`make top-views` on `r21_post` and on `r21_fill_b`).
 
 ## What is closed and what is open
 
