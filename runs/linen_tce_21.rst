@@ -211,3 +211,9 @@ power (workload)                254.5 mW
 Not run on this layout: ``make signoff`` from a clean checkout (the fill is now inside the
 post-route round, so such a run would make ``r21_post`` with it and sign that off), and the
 post-route round's flat-hold step.
+
+The sign-off configuration of the top was later split so that revision B's shares its body
+(``signoff/linen_tce.common.toml``). ``signoff run signoff/linen_tce.toml -D top_variant=r21_fill
+-j 10 --record`` at 795d893 took 54 minutes and ended in ``SIGNOFF PASS linen_tce: 29 passed``,
+every recorded figure unchanged. A try before it, beside a CI run, failed its routing check when
+one tile's openroad was killed (exit -9, out of memory); nothing of the design was judged there.

@@ -63,7 +63,7 @@ fill does not change.
 The slice's revision A is signed off: its whole sign-off run ends in SIGNOFF PASS (run
 tce_slice_07; rebuilt from committed files at 3a5ff17, at ba0b867 and by `make slice-abstract` at
 570c70e, signed off again at 4942971, each time with the same figures). The top's whole sign-off
-run on `r21_fill` (at ce15851) ends in SIGNOFF PASS, 29 checks passed. Revision B's slice
+run on `r21_fill` (at ce15851, again at 795d893) ends in SIGNOFF PASS, 29 checks passed. Revision B's slice
 (`signoff/tce_slice_b.toml`, run tce_slice_b_01) and its top (`signoff/linen_tce_b.toml` on
 `r21_fill_b`) each end in SIGNOFF PASS, 29 checks passed. The design as a whole is not signed off
 in either revision: flat timing, which the command does not run, fails with hold at FF out of the
