@@ -129,3 +129,10 @@ top-revision-b:
 
 reset-x-revision-b: revision-b
 	python3 tests/reset_x/run.py --rtl $(REVISION_B_RTL) --name revision_b
+
+# PICTURE OF THE ROUTED REVISION B SLICE
+.PHONY: revision-b-image
+
+revision-b-image:
+	IMAGE_DB=$(REVISION_B_RESULTS)/6_final.odb IMAGE_PNG=$(CURDIR)/doc/images/tce_slice_b_routed.png \
+	  IMAGE_ROUTING=1 QT_QPA_PLATFORM=offscreen nice openroad -no_init -exit flow/common/save_image.tcl
