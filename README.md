@@ -82,8 +82,8 @@ Closed:
   keep-out free of cells, pin sides and layers, chains) pass on the delivered database.
 - Both levels and the slice's revision B pass `signoff run --only lock,design,bench,coverage,mutants`,
   and the top of revision B `--only lock,design,bench`;
-  `make ci` from a clean clone with an empty HOME passed at 009a661 (23 minutes beside a sign-off
-  run at 10 jobs; 18 minutes alone at 23229fc).
+  `make ci` from a clean clone with an empty HOME passed at 3b2f06d (16 minutes alone; 23 minutes
+  beside a sign-off run at 009a661).
 - A write raised in the first three `clk_reg` cycles after a register reset is no longer lost
   (29b8e05): the top bench's `reset_register` run writes and reads back CONTROL, SURFACE_BASE and
   LINE_PITCH raised in each of those cycles after resets of 2, 3, 5 and 8 edges; it fails all 36
