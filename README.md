@@ -159,17 +159,23 @@ copied here.
 both levels and of the slice's revision B (`signoff run --only lock,design,bench,coverage,mutants`),
 the top of revision B (`--only lock,design,bench`), the four-state reset check of revision B, the slice through placement
 with its gate on unconstrained endpoints, constraints that match nothing, illegal macros and
-unconnected supplies, `signoff run --early` on the placed slice and on the top's synthesized
+unconnected supplies, the check of the top's fill step on the placed slice (`make fill-check`,
+`flow/common/fill_check.tcl`: the fill as the post-route round runs it, after a legalization in
+the same session, over stand-in via-column keep-outs; the placer's checks must pass and every row
+site be covered), `signoff run --early` on the placed slice and on the top's synthesized
 netlist, and the floorplan, scan and settings checks (`flow/check_floorplan.py`,
 `flow/check_settings.py`), the SLVT check against a netlist that must fail it, and the scan
 check's own unit tests. Each of the project's own checks was seen to fail once on a bad input:
 `tests/reset_x/README.rst`, `tests/scan_flush/README.rst` (a cut chain), `flow/flat_timing/README.rst`
-(a missing SPEF, a link error, a skewed clock), `tests/cases/vt_slvt_heavy.v`, and for the
+(a missing SPEF, a link error, a skewed clock), `tests/cases/vt_slvt_heavy.v`, the three bad
+fills of `tests/cases/fill` (each run by `make fill-check`, which fails unless each fails with its
+own message), and for the
 floorplan and settings checks a copy with a moved SRAM, a 14 um channel and M8 as the top layer;
 `flow/check_floorplan.py --routed` fails (exit 1) on a copy of the delivered slice whose upper SRAM
 was moved down onto the lower one ("SRAMs 0.000 um apart").
 
-`make signoff` builds both levels to GDS and their views from a clean checkout. The top goes to
+`make signoff` builds both levels to GDS and their views from a clean checkout: first the
+slice (`make slice-abstract`) and its revision B, and their sign-off runs, then the top. The top goes to
 its global route (`make top-grt`), through its ECO stage (`make top-eco TOP_ECO_SOURCE=5_1_grt`:
 the grid rebuilt, output port buffers, repairs on global-route parasitics with setup at a 15 ps
 margin, long-wire repeaters, clock pins over 50 ps moved to a nearer leaf, the whole block routed
@@ -178,11 +184,15 @@ again, and the LVT swap of drivers near their slew limit and of RVT cells on rou
 port buffers, slew repeaters, hold delay cells, cells off the via stacks under the router's last
 violations, with only the touched nets routed again, and last the via-column keep-outs removed
 and their rows filled), and its LEF abstract and SS, FF and TT
-timing views are written from that round's database (`make top-views`). Revision B is then made
+timing views are written from that round's database (`make top-views`). Revision B is made
 on the delivered slice (`make revision-b-layout`: its synthesis, the functional patch, the ECO
 placement and route, the LVT swap under 15 ps and the views), and the top's database is streamed
-again with it (`make top-revision-b`). The target then runs the sign-off command on both levels of
-both revisions with `--record`, then the scan, flat timing, reset, SLVT and floorplan checks (the slice's on its delivered, routed database with `--routed`). It takes hours,
+again with it (`make top-revision-b`). The target runs the sign-off command on both levels of
+both revisions with `--record`, then the scan, flat timing, reset, SLVT and floorplan checks (the
+slice's on its delivered, routed database with `--routed`). A step whose inputs did not build is
+skipped with a line `signoff: SKIPPED` and its reason, a step that fails prints `signoff: FAILED`,
+the other steps still run, and the target fails if any step failed or was skipped. The recipe
+calls make, so `make -n signoff` runs its sign-off commands. It takes hours,
 runs outside CI, and wants the whole machine; every stage of the top runs at 8 threads, since the
 ECO's router peaked at 46.2 GB at 10 threads in run linen_tce_19. `TOP_DRT_END_ITER` bounds the router's passes (64 by default, 25 in
 `make signoff`). `make top-refill` makes that fill on a variant finished before it. `TOP_POST_FLAT_HOLD` gives a post-route round the hold endpoints that flat timing
