@@ -8,6 +8,9 @@
 # via-column keep-outs are stood in for by hard placement blockages of the same width (one site
 # short of 0.6 um: each column's pad and a site on either side), FILL_CHECK_KEEPOUTS of them spread
 # evenly across the core, each FILL_CHECK_KEEPOUT_ROWS rows tall and clear of fixed cells, macros and blockages.
+# With FILL_CHECK_KEEPOUTS = 0 the database's own keep-outs serve (the top's), and there must be
+# some. With FILL_CHECK_REMOVE_FILLERS = 1 the fillers of a finished database are removed first,
+# as the post-route round removes them; otherwise the database must hold none.
 set block_db $::env(FILL_CHECK_DB)
 read_db $block_db
 set block [ord::get_db_block]
@@ -25,7 +28,12 @@ foreach inst [$block getInsts] {
   if {[[$inst getMaster] getType] eq "CORE_SPACER"} { incr fillers_before }
 }
 if {$fillers_before} {
-  utl::error FLW 1021 "$block_db already holds $fillers_before fillers."
+  if {[info exists ::env(FILL_CHECK_REMOVE_FILLERS)] && $::env(FILL_CHECK_REMOVE_FILLERS)} {
+    remove_fillers
+    utl::info FLW 1029 "Removed the $fillers_before fillers of $block_db."
+  } else {
+    utl::error FLW 1021 "$block_db already holds $fillers_before fillers."
+  }
 }
 
 set rows [$block getRows]
@@ -69,13 +77,17 @@ for {set index 0} {$index < $keepout_count} {incr index} {
   }
   if {$clear} { lappend keepouts $box }
 }
-if {![llength $keepouts]} {
-  utl::error FLW 1023 "No keep-out fits clear of the fixed cells."
-}
 foreach box $keepouts {
   odb::dbBlockage_create $block {*}$box
 }
-utl::info FLW 1024 "[llength $keepouts] keep-outs of [expr {double($width) / $dbu}] um by [expr {double($height) / $dbu}] um."
+set own 0
+foreach blockage [$block getBlockages] {
+  if {![$blockage isSoft] && [[$blockage getBBox] getDX] < $dbu} { incr own }
+}
+if {!$own} {
+  utl::error FLW 1023 "No keep-out to fill: none of the database's own, and no stand-in fits clear of the fixed cells."
+}
+utl::info FLW 1024 "$own keep-outs, [llength $keepouts] of them stand-ins of [expr {double($width) / $dbu}] um by [expr {double($height) / $dbu}] um."
 
 # As in the post-route round: the placer imports the database here, before the fill.
 detailed_placement
