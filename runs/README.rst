@@ -477,3 +477,23 @@ The history that the README once carried is in ``history.rst``.
      - 0
      - 6684
      - 808265a (sign-off)
+   * - linen_tce_22 (slice and revision B from a clean checkout)
+     - tce_slice, both revisions
+     - make slice-abstract and make revision-b-layout from a clean checkout; SIGNOFF PASS, 28 and 29 checks, every recorded figure unchanged
+     - +14.6 / +15.7 (sign-off)
+     - 0
+     - +6.1 / +6.1 (sign-off)
+     - 0
+     - 0
+     - 5822 / 5838 (sign-off cell area)
+     - 5bc45d0
+   * - linen_tce_22 (top from a clean checkout, base to base_post)
+     - linen_tce
+     - make top-grt, top-eco and top-post-eco from a clean checkout; ECO router clean after 20 passes; post-route round's fill and placement check pass; views, top of revision B and sign-off not run
+     - +5.3 (flow, routed)
+     - 0
+     - +2.8 (flow, routed)
+     - 0
+     - 0 (router)
+     - 118336 (ECO)
+     - 5bc45d0, d42941f (post-route round)

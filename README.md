@@ -40,7 +40,10 @@ The top's figures are of run linen_tce_21 (`r21_fill`: its ECO and one post-rout
 312c208, then the fill under the via-column keep-outs, `make top-refill` at 5cca14c), with the
 register-reset fix (29b8e05): its whole sign-off run at ce15851, and flat timing, `make scan-flush-top`
 and `flow/check_vt.py` on the sign-off netlist and parasitics of `r21_post` (at 34e9ec2), which the
-fill does not change.
+fill does not change. Run 21 started from run 20's global placement and its stages were started
+one at a time, the fill last by `make top-refill`; `make signoff` builds the top from its RTL in
+the variant `base`, with the fill inside the post-route round; run linen_tce_22 took it through
+that round from a clean checkout (under Open).
 
 | target | specification | tce_slice | linen_tce | run, commit |
 |---|---|---|---|---|
@@ -77,13 +80,15 @@ for both revisions (`make top-views` on `r21_post` and on `r21_fill_b`).
 Closed:
 
 - The slice, revision A: routed, with its GDS, LEF and timing views at SS, FF and TT; its whole
-  sign-off run passes all 28 checks (run tce_slice_07, again at 4942971). Its floorplan rules
+  sign-off run passes all 28 checks (run tce_slice_07, again at 4942971, and on the slice that
+  `make slice-abstract` built from a clean checkout at 5bc45d0 in run linen_tce_22, with every
+  recorded figure the same). Its floorplan rules
   after routing (`flow/check_floorplan.py --routed`: SRAM orientation and clearance, halo and
   keep-out free of cells, pin sides and layers, chains) pass on the delivered database.
 - Both levels and the slice's revision B pass `signoff run --only lock,design,bench,coverage,mutants`,
   and the top of revision B `--only lock,design,bench`;
-  `make ci` from a clean clone with an empty HOME passed at 3b2f06d (16 minutes alone; 23 minutes
-  beside a sign-off run at 009a661).
+  `make ci` from a clean clone with an empty HOME passed at 5bc45d0 and at d42941f (15 and 17
+  minutes, beside other runs).
 - A write raised in the first three `clk_reg` cycles after a register reset is no longer lost
   (29b8e05): the top bench's `reset_register` run writes and reads back CONTROL, SURFACE_BASE and
   LINE_PITCH raised in each of those cycles after resets of 2, 3, 5 and 8 edges; it fails all 36
@@ -104,7 +109,9 @@ Closed:
   `eco_cells` (162 of at most 400). Its views match revision A's within 0.1 ps, and the top of
   revision B (`make top-revision-b`, `r21_fill_b`) passes its whole sign-off run
   (`signoff/linen_tce_b.toml`, 29 checks) with the revision B bench, which streams a top case of
-  103 escape blocks. Its own checks pass: the scan flush of the slice's four chains, the
+  103 escape blocks. `make revision-b-layout` from a clean checkout at 5bc45d0 (run linen_tce_22)
+  made the same patch, route and swap, and that slice's whole sign-off run passes all 29 checks
+  with every recorded figure the same. Its own checks pass: the scan flush of the slice's four chains, the
   four-state reset check (`make reset-x-revision-b`) and the SLVT share (0%).
 - RTL freeze is declared at 8e9e067; two changes have followed, a third done register (79e67c4)
   and the register-reset fix (29b8e05).
@@ -118,16 +125,15 @@ Open (`signoff/pending` has the row `flat_timing`):
   routed database. Run linen_tce_17's last layout had -20.7 ps and -14.3 ps (est.) and 89.2 ps.
   With revision B's slice (`r21_fill_b`) it fails in the same way: hold -1.2 ps (est.) on two
   endpoints, boundary skew 42.4 ps at SS and 48.4 ps at FF, setup +5.6 ps (est.).
-- The patch, ECO and route stages of run tce_slice_b_01 ran before their scripts landed (the same
-  scripts but for message numbers), and `make revision-b-patch` at 51cb09a gave the same patch.
-  `make revision-b-layout` as a whole, like `make signoff`, has not been run from a clean
-  checkout.
-- Run 21 took the layout from its global route to sign-off (`runs/linen_tce_21.rst`): the ECO
-  left 5 router violations, and the post-route round none. The first whole sign-off run, on
-  `r21_post`, failed LVS on 1,303 n-wells that the via-column keep-outs had cut off from every
-  tap. The round now removes the keep-outs and fills their rows (`fill.tcl`, 5cca14c), and
-  `r21_fill` is `r21_post` with that fill applied by `make top-refill`; a whole `make signoff`
-  from a clean checkout, which would make the same fill inside the round, has not been run.
+- `make signoff` from a clean checkout has not run to its end. Run linen_tce_22
+  (`runs/linen_tce_22.rst`) ran its stages from a clean checkout at 5bc45d0 and d42941f: the slice
+  and revision B built and passed their whole sign-off runs with every recorded figure unchanged,
+  and the top went through its global route (every figure up to the clock tree equal to run
+  21's), its ECO (router clean after 20 passes) and its post-route round (router clean; setup
+  +5.3 ps SS, hold +2.8 ps FF on the flow's routed report), whose fill and last placement check
+  passed. The top's views, the top of revision B, the top's two sign-off runs on that build and
+  the own checks that read their folders were not run. The round's fill is checked by
+  `make fill-check` in CI and by `make fill-check-top` on a finished top variant.
 - The slice's SRAM clearance is made by its ECO stage; the base floorplan (`macros.tcl`) still
   stacks the SRAMs flush.
 - Sizes: the slice synthesizes to 41,751 cells against the estimate's 22,000, the spine to
