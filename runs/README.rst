@@ -489,7 +489,7 @@ The history that the README once carried is in ``history.rst``.
      - 5bc45d0
    * - linen_tce_22 (top from a clean checkout, base to base_post)
      - linen_tce
-     - make top-grt, top-eco and top-post-eco from a clean checkout; ECO router clean after 20 passes; post-route round's fill and placement check pass; views, top of revision B and sign-off not run
+     - make top-grt, top-eco and top-post-eco from a clean checkout; ECO router clean after 20 passes; post-route round's fill and placement check pass; views written; top of revision B and sign-off not run
      - +5.3 (flow, routed)
      - 0
      - +2.8 (flow, routed)

@@ -5,8 +5,8 @@ The stages of ``make signoff`` from a clean checkout (an empty build folder) at 
 order since that commit: the slice and revision B with their sign-off runs, then the top in the
 variant ``base``. Each stage was started by a driver outside the repository with the arguments
 that ``make signoff`` gives it (the slice's sign-offs at ``-j 4``). ``make signoff`` at 0babcb3
-had stopped in the top's post-route round, in its last ``check_placement`` (DPL-0033), on two
-machines; that round's fill is mended at 5bc45d0.
+had stopped in the top's post-route round, in its last ``check_placement`` (DPL-0033);
+that round's fill is mended at 5bc45d0.
 
 Slice and revision B
 --------------------
@@ -99,7 +99,9 @@ pins over the flow's 320 ps       17, the slice scan-enable and scan-mode pins a
 Not run in this session
 -----------------------
 
-``make top-views`` on ``base_post`` was started at the end of the session; ``make top-revision-b``,
+``make top-views TOP_CORES=8 TOP_VIEWS_VARIANT=base_post`` wrote the LEF abstract and the SS, FF
+and TT views in 7 minutes (mean ``clk_core`` arrival 564.7 ps SS, 360.1 ps FF, 434.8 ps TT;
+``clk_reg`` 144.6, 94.0, 111.5 ps). ``make top-revision-b``,
 the sign-off runs of ``linen_tce`` and ``linen_tce_b`` on this build, and the own checks that
 read their sign-off folders (scan flush of the top, flat timing, SLVT share, the top's floorplan
 rules) were not run. The delivered top figures remain run 21's (``r21_fill``).

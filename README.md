@@ -131,8 +131,8 @@ Open (`signoff/pending` has the row `flat_timing`):
   and the top went through its global route (every figure up to the clock tree equal to run
   21's), its ECO (router clean after 20 passes) and its post-route round (router clean; setup
   +5.3 ps SS, hold +2.8 ps FF on the flow's routed report), whose fill and last placement check
-  passed. The top's views, the top of revision B, the top's two sign-off runs on that build and
-  the own checks that read their folders were not run. The round's fill is checked by
+  passed, and its views were written. The top of revision B, the top's two sign-off runs on that
+  build and the own checks that read their folders were not run. The round's fill is checked by
   `make fill-check` in CI and by `make fill-check-top` on a finished top variant.
 - The slice's SRAM clearance is made by its ECO stage; the base floorplan (`macros.tcl`) still
   stacks the SRAMs flush.
