@@ -96,6 +96,11 @@ mean clock arrival                564.7 ps SS, 360.1 ps FF (565.6, 360.7)
 pins over the flow's 320 ps       17, the slice scan-enable and scan-mode pins among them (20)
 ================================  ======================================================
 
+The round's counts, router and fill lines and the flow report's worst endpoints and paths are in
+``runs/linen_tce_22_routed.txt``; the picture of the routed top is
+``doc/images/linen_tce_22_routed.png`` (``flow/common/save_image.tcl`` with ``IMAGE_ROUTING`` on
+``base_post/6_final.odb``).
+
 Not run in this session
 -----------------------
 

@@ -13,7 +13,9 @@ SRAMs, sixteen in all.
 Top, routed, wires only: run linen_tce_21's post-route round (`r21_post`, RTL with the
 register-reset fix, flow at 312c208), which the router finished with no violation; the slices
 are drawn as outlines. The other pictures are in [`doc/images/`](doc/images/), among them the routed
-revision B slice (`tce_slice_b_routed.png`, run tce_slice_b_01, `make revision-b-image`).
+revision B slice (`tce_slice_b_routed.png`, run tce_slice_b_01, `make revision-b-image`) and the
+latest routed top, made from a clean checkout but not signed off (`linen_tce_22_routed.png`, run
+linen_tce_22's post-route round at d42941f; excerpts in `runs/linen_tce_22_routed.txt`).
 
 The specification is `doc/plan.rst`, the ports and registers are in `doc/interface.rst`, and the
 review of the plan is in `doc/design_review.rst`.
