@@ -489,7 +489,7 @@ The history that the README once carried is in ``history.rst``.
      - 5bc45d0
    * - linen_tce_22 (top from a clean checkout, base to base_post)
      - linen_tce
-     - make top-grt, top-eco and top-post-eco from a clean checkout; ECO router clean after 20 passes; post-route round's fill and placement check pass; views written; top of revision B and sign-off not run
+     - make top-grt, top-eco and top-post-eco from a clean checkout; ECO router clean after 20 passes; post-route round's fill and placement check pass; views written
      - +5.3 (flow, routed)
      - 0
      - +2.8 (flow, routed)
@@ -497,3 +497,23 @@ The history that the README once carried is in ``history.rst``.
      - 0 (router)
      - 118336 (ECO)
      - 5bc45d0, d42941f (post-route round)
+   * - linen_tce_22 (sign-off, base_post)
+     - linen_tce
+     - make signoff's top, signed off: SIGNOFF PASS, 29 checks; scan flush, SLVT and floorplan checks pass; flat timing fails (hold -0.7 ps FF est., boundary skew 39.3/49.1 ps)
+     - +5.3 (sign-off)
+     - 0
+     - +2.8 (sign-off)
+     - 0
+     - 0
+     - 6683
+     - d42941f (flow), 16cf49f (sign-off)
+   * - linen_tce_22 (revision B top, base_post_b)
+     - linen_tce (revision B)
+     - base_post streamed with revision B's slice (make top-revision-b); SIGNOFF PASS, 29 checks; flat timing fails (hold -0.5 ps FF est., boundary skew 39.4/48.9 ps)
+     - +5.3 (sign-off)
+     - 0
+     - +2.8 (sign-off)
+     - 0
+     - 0
+     - 6683
+     - 16cf49f

@@ -6,6 +6,25 @@ is open", and are moved here as they were written. Each figure is that of the ru
 runs may have replaced it. The current state is in the README, and the table of runs and the
 record of each run are in `README.rst <README.rst>`_ beside this file.
 
+Sign-off of the top, ``r21_fill``
+---------------------------------
+
+From the README, before run linen_tce_22's top was signed off:
+
+The top's figures were of run linen_tce_21 (``r21_fill``: its ECO and one post-route round at
+312c208, then the fill under the via-column keep-outs, ``make top-refill`` at 5cca14c), with the
+register-reset fix (29b8e05): its whole sign-off run at ce15851 (again at 795d893) ended in
+SIGNOFF PASS, 29 checks passed, with setup +5.6 ps (est.) at SS, hold +4.1 / +18.8 / +11.1 ps
+(est.) at FF / SS / TT, port skew 37.9 ps, clock slew 49.2 ps, static IR drop 1.40%, 43,537
+cells placed, 1,102,185 um of wire and 254.5 mW. Flat timing, ``make scan-flush-top`` and
+``flow/check_vt.py`` ran on the sign-off netlist and parasitics of ``r21_post`` (at 34e9ec2),
+which the fill does not change: flat timing failed with hold -1.4 ps (est.) at FF (TNS -2.7 ps,
+four endpoints out of the slices) and boundary skew 42.3 ps at SS and 48.7 ps at FF; 41 scan
+runs passed; 0% SLVT (13,216 LVT, 30,321 RVT). Revision B's top ``r21_fill_b`` (808265a) passed
+its whole sign-off run with the same figures; its flat timing failed with hold -1.2 ps (est.) and
+boundary skew 42.4 / 48.4 ps. Run 21 started from run 20's global placement and its stages were
+started one at a time, the fill last by ``make top-refill``; ``make signoff`` did not rebuild it.
+
 Sign-off of the top, ``r17_post3``
 ----------------------------------
 
@@ -29,6 +48,9 @@ Pictures that the README showed
   routed, repeated it figure for figure to that stage; excerpt of the report in
   ``runs/linen_tce_14_global_route.txt``):
   `doc/images/linen_tce_placed.png <../doc/images/linen_tce_placed.png>`_.
+- The routed top of run linen_tce_21 (``r21_post``, flow at 312c208), wires only: the file
+  ``doc/images/linen_tce_routed.png`` as it stands at commit 16cf49f (``git show
+  16cf49f:doc/images/linen_tce_routed.png``); run linen_tce_22's routed top replaced it.
 
 Closed
 ------

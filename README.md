@@ -10,12 +10,11 @@ SRAMs, sixteen in all.
 
 <img src="doc/images/linen_tce_routed.png" alt="Routed top" width="240">
 
-Top, routed, wires only: run linen_tce_21's post-route round (`r21_post`, RTL with the
-register-reset fix, flow at 312c208), which the router finished with no violation; the slices
-are drawn as outlines. The other pictures are in [`doc/images/`](doc/images/), among them the routed
-revision B slice (`tce_slice_b_routed.png`, run tce_slice_b_01, `make revision-b-image`) and the
-latest routed top, made from a clean checkout but not signed off (`linen_tce_22_routed.png`, run
-linen_tce_22's post-route round at d42941f; excerpts in `runs/linen_tce_22_routed.txt`).
+Top, routed, wires only: `base_post`, the post-route round that `make signoff` built from a clean
+checkout (run linen_tce_22, flow at d42941f), which the router finished with no violation and
+which is signed off; the slices are drawn as outlines. The other pictures are in
+[`doc/images/`](doc/images/), among them the routed revision B slice (`tce_slice_b_routed.png`,
+run tce_slice_b_01, `make revision-b-image`).
 
 The specification is `doc/plan.rst`, the ports and registers are in `doc/interface.rst`, and the
 review of the plan is in `doc/design_review.rst`.
@@ -38,44 +37,45 @@ slices. Flat timing times the slices' own netlists and parasitics, with the same
 checks exactly those of the paths into and out of the slices that touch no SRAM pin; its slack
 figures take in the SRAM paths too and are estimates. Estimates are marked (est.) below.
 
-The top's figures are of run linen_tce_21 (`r21_fill`: its ECO and one post-route round at
-312c208, then the fill under the via-column keep-outs, `make top-refill` at 5cca14c), with the
-register-reset fix (29b8e05): its whole sign-off run at ce15851, and flat timing, `make scan-flush-top`
-and `flow/check_vt.py` on the sign-off netlist and parasitics of `r21_post` (at 34e9ec2), which the
-fill does not change. Run 21 started from run 20's global placement and its stages were started
-one at a time, the fill last by `make top-refill`; `make signoff` builds the top from its RTL in
-the variant `base`, with the fill inside the post-route round; run linen_tce_22 took it through
-that round from a clean checkout (under Open).
+The top's figures are of run linen_tce_22: `make signoff`'s build from a clean checkout, whose
+top is the variant `base_post` (global route at 5bc45d0, ECO, then the post-route round with its
+fill at d42941f) and, with revision B's slice, `base_post_b`. They come from the whole sign-off
+runs of both at 16cf49f and from the own checks on those runs' folders (`runs/linen_tce_22.rst`).
+This is the delivered top of both revisions.
 
 | target | specification | tce_slice | linen_tce | run, commit |
 |---|---|---|---|---|
-| clk_core at SS, setup WNS (5% OCV, 27 ps uncertainty) | 909 ps | revision A: +14.6 ps (est.), sign-off, routed, every mode; revision B: +15.7 ps (est.) | +5.6 ps (est.), whole sign-off run of `r21_fill`, every mode, the same with revision B; flat timing +5.6 ps (est.; func, SS), the same with revision B | slice: tce_slice_07 at 14b2a28, again at ba0b867 and at 4942971; revision B: tce_slice_b_01, `signoff run` at e8867f7; top: `r21_fill`, `signoff run` at ce15851, `make flat-timing` on `r21_post` at 34e9ec2; `r21_fill_b` at 808265a |
-| hold at FF (8 ps uncertainty) | met | revision A: +6.1 ps (est.), sign-off; revision B: +6.1 ps (est.) | +4.1 ps (est.), whole sign-off run of `r21_fill`, every mode and corner, the same with revision B; flat timing -1.4 ps (est.) at FF (TNS -2.7 ps, four endpoints out of the slices), -1.2 ps (est.) with revision B | same |
+| clk_core at SS, setup WNS (5% OCV, 27 ps uncertainty) | 909 ps | revision A: +14.6 ps (est.), sign-off, routed, every mode; revision B: +15.7 ps (est.) | +5.3 ps (est.), whole sign-off run of `base_post`, every mode, the same with revision B (`base_post_b`); flat timing +5.3 ps (est.; func, SS), the same with revision B | slice: tce_slice_07 at 14b2a28, again at ba0b867 and 4942971, and its rebuild in run linen_tce_22 (5bc45d0), signed off again at 16cf49f; revision B: tce_slice_b_01, `signoff run` at e8867f7, its rebuild signed off at 16cf49f; top: `base_post` and `base_post_b`, `signoff run` and `make flat-timing` at 16cf49f (run linen_tce_22) |
+| hold at FF (8 ps uncertainty) | met | revision A: +6.1 ps (est.), sign-off; revision B: +6.1 ps (est.) | +2.8 ps (est.) at FF (+17.7 ps SS, +10.3 ps TT), whole sign-off run of `base_post`, every mode and corner, the same with revision B; flat timing -0.7 ps (est.) at FF (TNS -1.1 ps, two endpoints out of the slices), -0.5 ps (est.) with revision B (TNS -0.6 ps) | same |
 | zero-run pointer loop | one cycle | revision A: met, +58.4 ps routed (+96.8 ps when placed); revision B: met, +23.3 ps routed (-8.9 ps before its LVT swap); the loop touches no SRAM pin | | `make slice-loop` (routed parasitics, SS) on the delivered slice and on revision B (`SLICE_LOOP_VARIANT=revision_b`) at bb980ae, tce_slice_b_01; placed: `make slice-timing` at 889dc63 |
 | throughput, `FIGURE cycles_per_block` | top 2.0, slice 16 | 16.0, revision B 16.0 | 2.000, revision B 2.000 | `signoff run --only bench` at 79e67c4 and (top) 29b8e05, slice in tce_slice_07; revision B in its whole sign-off runs |
 | mixed stream (one 64-token zero-run block in 16) | reported | | 3.87 | same |
 | eight-plane blocks (three beats) | reported | | 3.00 | same |
 | unaligned tiles | reported | 18 to 32 cycles a block | 3.00 (one-line tiles) | same |
-| cells | 22,000 a slice, 17,000 top | 41,751 at synthesis, 42,587 routed; revision B 41,766 at synthesis, 42,741 routed, of which the ECO added 162 and moved none (at most 400 added or moved) | 29,742 at synthesis with the register-reset fix, 43,537 routed | slice: sign-off's size check at 4942971, routed tce_slice_06; top: sign-off's size and placement figures of `r21_fill` at ce15851 |
-| SLVT share | at most 25% | 0% routed; revision B 0% (17,319 LVT, 25,422 RVT) | 0% (43,537 cells: 13,216 LVT, 30,321 RVT); 0% in all (384,233 cells) | `flow/check_vt.py` on the sign-off netlists of the slice at ba0b867 and `r21_post` at 34e9ec2 |
-| utilization | slice starts at 48% | 48.0% at the start, 54% routed | 72.9% routed, slices counted as macros (std cells 6,684 um2, slices 111,475 um2, die 162,599 um2) | `flow/check_floorplan.py --routed` on the delivered slice at a028c3d; top: `r21_fill` whole sign-off run at ce15851 |
-| top channels | at most 12 um, five a side | | 11.71 to 11.92 um | `make top-place` at 0478619 |
+| cells | 22,000 a slice, 17,000 top | 41,751 at synthesis, 42,587 routed; revision B 41,766 at synthesis, 42,741 routed, of which the ECO added 162 and moved none (at most 400 added or moved) | 29,742 at synthesis with the register-reset fix, 43,518 routed | slice: sign-off's size check at 4942971, routed tce_slice_06; top: sign-off's size and placement figures of `base_post` whole sign-off run at 16cf49f |
+| SLVT share | at most 25% | 0% routed; revision B 0% (17,319 LVT, 25,422 RVT) | 0% (43,518 cells: 13,211 LVT, 30,307 RVT); 0% in all (384,214 cells; 385,446 with revision B's slices) | `flow/check_vt.py` on the sign-off netlists of the slice at ba0b867 and of `base_post` and `base_post_b` at 16cf49f |
+| utilization | slice starts at 48% | 48.0% at the start, 54% routed | 72.9% routed, slices counted as macros (std cells 6,683 um2, slices 111,475 um2, die 162,599 um2) | `flow/check_floorplan.py --routed` on the delivered slice at a028c3d; top: `base_post` whole sign-off run at 16cf49f |
+| top channels | at most 12 um, five a side | | 11.71 to 11.92 um | `flow/check_floorplan_top.py` on `base_post` at 16cf49f |
 | routing layers | slice M6, top M7 | M6 | M7 | flow settings, `flow/check_settings.py` |
-| static IR drop | 3% a rail (1% slice, 2% top) | 0.37% (VDD), 0.36% (VSS), sign-off; revision B 0.38% | 1.40%, sign-off, M7 every 5.12 um and 2.0 um M9 straps | tce_slice_06, same in tce_slice_07; top: `r21_fill` whole sign-off run at ce15851 |
-| registers on both sides of a slice boundary | within 20 ps | 472 boundary registers within 20.2 ps at SS (229.8 to 250.0 ps) | missed: 42.3 ps at SS and 48.7 ps at FF at the worst pair in flat timing of `r21_post`, every mode (89.2 and 67.1 ps on `r17_post3`); 42.4 and 48.4 ps with revision B | `make flat-timing` on `r21_post` at 34e9ec2, and on the sign-off folders of revision B at 964485a; slice views at ba0b867, the same from `make slice-abstract` at 570c70e |
-| port registers against the mean arrival | sign-off's bar (45 ps) | 16.4 ps | met: 37.9 ps, sign-off's clocks check (clock slew 49.2 ps, mean arrival 565.6 ps at SS) | tce_slice_07; top: `r21_fill` whole sign-off run at ce15851 |
-| port budgets | in 450, smem 400, tile 350, tex 320 ps, reg 2 ns | slice's own: 545 ps in, 500 ps out, met (est.) | met (est.) in sign-off's slack, sdc and constrained checks of `r21_fill` (setup +5.6 ps at SS); `signoff --early` passes | tce_slice_06, `make ci`; top: `r21_fill` whole sign-off run at ce15851 |
+| static IR drop | 3% a rail (1% slice, 2% top) | 0.37% (VDD), 0.36% (VSS), sign-off; revision B 0.38% | 1.40%, sign-off, M7 every 5.12 um and 2.0 um M9 straps | tce_slice_06, same in tce_slice_07; top: `base_post` whole sign-off run at 16cf49f |
+| registers on both sides of a slice boundary | within 20 ps | 472 boundary registers within 20.2 ps at SS (229.8 to 250.0 ps) | missed: 39.3 ps at SS and 49.1 ps at FF at the worst pair in flat timing of `base_post`, every mode (42.3 and 48.7 ps on `r21_post`, 89.2 and 67.1 ps on `r17_post3`); 39.4 and 48.9 ps with revision B | `make flat-timing` on the sign-off folders of `base_post` and `base_post_b` at 16cf49f; slice views at ba0b867, the same from `make slice-abstract` at 5bc45d0 |
+| port registers against the mean arrival | sign-off's bar (45 ps) | 16.4 ps | met: 39.4 ps, sign-off's clocks check (clock slew 49.1 ps, mean arrival 564.7 ps at SS) | tce_slice_07; top: `base_post` whole sign-off run at 16cf49f |
+| port budgets | in 450, smem 400, tile 350, tex 320 ps, reg 2 ns | slice's own: 545 ps in, 500 ps out, met (est.) | met (est.) in sign-off's slack, sdc and constrained checks of `base_post` (setup +5.3 ps at SS); `signoff --early` passes | tce_slice_06, `make ci`; top: `base_post` whole sign-off run at 16cf49f |
 
-The slice's revision A is signed off: its whole sign-off run ends in SIGNOFF PASS (run
-tce_slice_07; rebuilt from committed files at 3a5ff17, at ba0b867 and by `make slice-abstract` at
-570c70e, signed off again at 4942971, each time with the same figures). The top's whole sign-off
-run on `r21_fill` (at ce15851, again at 795d893) ends in SIGNOFF PASS, 29 checks passed. Revision B's slice
-(`signoff/tce_slice_b.toml`, run tce_slice_b_01) and its top (`signoff/linen_tce_b.toml` on
-`r21_fill_b`) each end in SIGNOFF PASS, 29 checks passed. The design as a whole is not signed off
-in either revision: flat timing, which the command does not run, fails with hold at FF out of the
-slices (-1.4 ps, est.; -1.2 ps with revision B) and skew across the slice boundary (42.3 ps at SS,
-48.7 ps at FF, against 20 ps). The top's LEF abstract and SS, FF and TT Liberty views are built
-for both revisions (`make top-views` on `r21_post` and on `r21_fill_b`).
+`make signoff` has run to its end on one clean build (run linen_tce_22, `runs/linen_tce_22.rst`),
+and every step but flat timing passes. The slice's revision A is signed off: its whole sign-off
+run ends in SIGNOFF PASS, 28 checks passed (run tce_slice_07; rebuilt from committed files at
+3a5ff17, at ba0b867 and by `make slice-abstract` at 570c70e and 5bc45d0, signed off again at
+4942971 and 16cf49f, each time with the same figures). Revision B's slice (`signoff/tce_slice_b.toml`,
+run tce_slice_b_01, rebuilt at 5bc45d0 and signed off again at 16cf49f) ends in SIGNOFF PASS, 29
+checks passed. The delivered top is `base_post` in revision A and `base_post_b` in revision B, and
+the whole sign-off run of each (`signoff/linen_tce.toml`, `signoff/linen_tce_b.toml`, at 16cf49f)
+ends in SIGNOFF PASS, 29 checks passed. The design as a whole is not signed off in either
+revision: flat timing, which the command does not run, fails with hold at FF out of the slices
+(-0.7 ps, est.; -0.5 ps with revision B) and skew across the slice boundary (39.3 ps at SS,
+49.1 ps at FF, against 20 ps), so `make signoff` exits non-zero for that step alone. The top's LEF
+abstract and SS, FF and TT Liberty views are built for both revisions (`make top-views` on `base_post` and,
+by `make top-revision-b`, on `base_post_b`).
 
 ## What is closed and what is open
 
@@ -83,8 +83,8 @@ Closed:
 
 - The slice, revision A: routed, with its GDS, LEF and timing views at SS, FF and TT; its whole
   sign-off run passes all 28 checks (run tce_slice_07, again at 4942971, and on the slice that
-  `make slice-abstract` built from a clean checkout at 5bc45d0 in run linen_tce_22, with every
-  recorded figure the same). Its floorplan rules
+  `make slice-abstract` built from a clean checkout at 5bc45d0 in run linen_tce_22, at 5bc45d0 and
+  16cf49f, with every recorded figure the same). Its floorplan rules
   after routing (`flow/check_floorplan.py --routed`: SRAM orientation and clearance, halo and
   keep-out free of cells, pin sides and layers, chains) pass on the delivered database.
 - Both levels and the slice's revision B pass `signoff run --only lock,design,bench,coverage,mutants`,
@@ -96,21 +96,21 @@ Closed:
   LINE_PITCH raised in each of those cycles after resets of 2, 3, 5 and 8 edges; it fails all 36
   read-backs on the RTL before the fix.
 - The four-state reset simulation (`make reset-x`) finds no unknown control output at either level
-  (at 29b8e05).
-- The scan shift check passes every chain: the slice's four (run tce_slice_07,
-  `make scan-flush-slice`) and the top's 39 on the sign-off netlist of `r21_post`
-  (`make scan-flush-top`, 41 runs).
-- The top, revision A: routed with the register-reset fix (run linen_tce_21, `r21_fill`), with
-  its GDS, LEF abstract and SS, FF and TT Liberty views; its whole sign-off run passes all 29
-  checks (at ce15851), and its floorplan rules (`flow/check_floorplan_top.py`, 124 rows) pass.
+  (at 29b8e05; again with revision B's, `make reset-x reset-x-revision-b`, at 16cf49f).
+- The scan shift check passes every chain: the slice's four on the sign-off netlists of both
+  revisions (`make scan-flush-slice`, run linen_tce_22 at 16cf49f) and the top's 39 on the sign-off
+  netlist of `base_post` (`make scan-flush-top`, 41 runs, at 16cf49f).
+- The top, revision A: `make signoff`'s build from a clean checkout (run linen_tce_22, `base_post`),
+  routed with its GDS, LEF abstract and SS, FF and TT Liberty views; its whole sign-off run passes
+  all 29 checks (at 16cf49f), and its floorplan rules (`flow/check_floorplan_top.py`, 124 rows, at 16cf49f) pass.
 - Revision B, the escape token, by functional ECO on revision A's routed slice
   (`make revision-b-layout`, run tce_slice_b_01): 160 gates and two tie cells added, 8 gates
   removed, no cell moved, the changed nets routed again with no violation, and 35 gates on paths
   under 15 ps swapped to LVT. Its whole sign-off run passes all 29 checks, with the `[frozen]`
   table on revision A's database (ports, clock tree, pins and outline kept) and the goal
   `eco_cells` (162 of at most 400). Its views match revision A's within 0.1 ps, and the top of
-  revision B (`make top-revision-b`, `r21_fill_b`) passes its whole sign-off run
-  (`signoff/linen_tce_b.toml`, 29 checks) with the revision B bench, which streams a top case of
+  revision B (`make top-revision-b`, `base_post_b`) passes its whole sign-off run
+  (`signoff/linen_tce_b.toml`, 29 checks, at 16cf49f) with the revision B bench, which streams a top case of
   103 escape blocks. `make revision-b-layout` from a clean checkout at 5bc45d0 (run linen_tce_22)
   made the same patch, route and swap, and that slice's whole sign-off run passes all 29 checks
   with every recorded figure the same. Its own checks pass: the scan flush of the slice's four chains, the
@@ -120,26 +120,19 @@ Closed:
 
 Open (`signoff/pending` has the row `flat_timing`):
 
-- Flat timing of `r21_post` fails: hold at FF misses by 1.4 ps (est.) on four endpoints out of
-  the slices (TNS -2.7 ps, the worst `g_ports[0].u_port/word_data[51]`), and registers across a slice
-  boundary are up to 42.3 ps apart at SS and 48.7 ps at FF, against 20 ps; setup is met (+5.6 ps, est.).
-  The post-route round's hold step for flat timing (`TOP_POST_FLAT_HOLD`) has not been run on a
-  routed database. Run linen_tce_17's last layout had -20.7 ps and -14.3 ps (est.) and 89.2 ps.
-  With revision B's slice (`r21_fill_b`) it fails in the same way: hold -1.2 ps (est.) on two
-  endpoints, boundary skew 42.4 ps at SS and 48.4 ps at FF, setup +5.6 ps (est.).
-- `make signoff` from a clean checkout has not run to its end. Run linen_tce_22
-  (`runs/linen_tce_22.rst`) ran its stages from a clean checkout at 5bc45d0 and d42941f: the slice
-  and revision B built and passed their whole sign-off runs with every recorded figure unchanged,
-  and the top went through its global route (every figure up to the clock tree equal to run
-  21's), its ECO (router clean after 20 passes) and its post-route round (router clean; setup
-  +5.3 ps SS, hold +2.8 ps FF on the flow's routed report), whose fill and last placement check
-  passed, and its views were written. The top of revision B, the top's two sign-off runs on that
-  build and the own checks that read their folders were not run. The round's fill is checked by
-  `make fill-check` in CI and by `make fill-check-top` on a finished top variant.
+- Flat timing of `base_post` fails: hold at FF misses by 0.7 ps (est.) on two endpoints out of the
+  slices (TNS -1.1 ps; `g_ports[0].u_port/word_data[51]` and `word_data[39]`), and registers across a
+  slice boundary are up to 39.3 ps apart at SS and 49.1 ps at FF, against 20 ps (319 and 204
+  pairs over 20 ps); setup is met (+5.3 ps, est.). With revision B's slice (`base_post_b`) it fails
+  in the same way: hold -0.5 ps (est.; TNS -0.6 ps, the same two endpoints), boundary skew 39.4 ps
+  at SS and 48.9 ps at FF, setup +5.3 ps (est.). The post-route round's hold step for flat
+  timing (`TOP_POST_FLAT_HOLD`) has not been run on a routed database. Run linen_tce_21's
+  `r21_post` had -1.4 ps (est.) and 42.3 / 48.7 ps, run linen_tce_17's last layout -14.3 ps (est.)
+  and 89.2 ps.
 - The slice's SRAM clearance is made by its ECO stage; the base floorplan (`macros.tcl`) still
   stacks the SRAMs flush.
 - Sizes: the slice synthesizes to 41,751 cells against the estimate's 22,000, the spine to
-  29,750 against 17,000. Nothing was padded or cut.
+  29,742 against 17,000. Nothing was padded or cut.
 - `SB_ENTRIES` is 27, the smallest count that keeps the rated stream at 2.0 cycles per block.
 - The interface's latest credit pulse that holds the rated rate (the third cycle after the word)
   is not exercised by a committed test. One cycle later the rated stream runs at 2.34 to 2.45
@@ -200,12 +193,24 @@ both revisions with `--record`, then the scan, flat timing, reset, SLVT and floo
 slice's on its delivered, routed database with `--routed`). A step whose inputs did not build is
 skipped with a line `signoff: SKIPPED` and its reason, a step that fails prints `signoff: FAILED`,
 the other steps still run, and the target fails if any step failed or was skipped. The recipe
-calls make, so `make -n signoff` runs its sign-off commands. It takes hours,
-runs outside CI, and wants the whole machine; every stage of the top runs at 8 threads, since the
+calls make, so `make -n signoff` runs its sign-off commands. Its steps took about nine hours one
+after another in run linen_tce_22; it runs outside CI and wants the whole machine; every stage of the top runs at 8 threads, since the
 ECO's router peaked at 46.2 GB at 10 threads in run linen_tce_19. `TOP_DRT_END_ITER` bounds the router's passes (64 by default, 25 in
-`make signoff`). `make top-refill` makes that fill on a variant finished before it. `TOP_POST_FLAT_HOLD` gives a post-route round the hold endpoints that flat timing
-lists (`from_slice_hold.tsv`), and `make top-regrid` rebuilds only the grid above M7 on a finished
-database. Scripts that the flow runs must not be edited while it runs.
+`make signoff`). Scripts that the flow runs must not be edited while it runs.
+
+These steps are kept in the tree for ECOs and metal changes that the delivered top does not need;
+neither `make signoff` nor CI runs them, and each names the commit at which it last ran:
+`make top-refill` (`flow/linen_tce/refill.tcl`: the post-route round's fill on a variant finished
+before it; made run linen_tce_21's `r21_fill` at 5cca14c), `make top-regrid`
+(`flow/linen_tce/regrid.tcl`: the grid above M7 rebuilt on a finished database; at 0f105c5, on run
+linen_tce_10's), `make top-vtswap` (the LVT swap alone; at 1478b64, on run linen_tce_10's ECO), `make top-eco-fix`
+(`flow/linen_tce/route_fix.tcl`: the nets left in violation by the ECO's router, routed again;
+added at d22b446 and tried once, on run linen_tce_15's ECO, where it was stopped after its first
+pass, so it has not been seen to finish), and
+`TOP_POST_FLAT_HOLD` (`flow/linen_tce/eco_flat_hold.tcl`: a post-route round also given the hold
+endpoints that flat timing lists in `from_slice_hold.tsv`; run in run linen_tce_19 at 0f946dd, on
+`r18_eco` with a made-up list, up to its router). `make top-drt` and `make top-route` are the
+plain route of the top, which `make signoff` skips by taking its ECO from the global route.
 
 ## Layout of the repository
 
