@@ -160,6 +160,9 @@ UTC, DRC 56 of its minutes)::
 ``signoff run signoff/linen_tce_b.toml -D top_variant=base_post_b -j 8 --record`` (04:47 to
 05:44): ``SIGNOFF PASS linen_tce_b: 29 passed``, every figure below the same but power (254.46 mW).
 Both runs changed their rows of ``runs/signoff.csv`` (setup, hold, power, cell area, wire length).
+The five worst setup paths at SS and hold paths at FF of ``base_post``'s run (all inside the
+crossbar, but one hold path from ``in_data[206]``) and flat timing's summaries are in
+``runs/linen_tce_22_signoff.txt``.
 
 ==============================  ===========================  ===========================
 figure (sign-off)               base_post, base_post_b       r21_fill (run 21)

@@ -90,7 +90,7 @@ Closed:
 - Both levels and the slice's revision B pass `signoff run --only lock,design,bench,coverage,mutants`,
   and the top of revision B `--only lock,design,bench`;
   `make ci` from a clean clone with an empty HOME passed at 5bc45d0 and at d42941f (15 and 17
-  minutes, beside other runs), and at 7228b3c alone (15 minutes).
+  minutes, beside other runs), and alone at 7228b3c (15 minutes) and f6804e3 (16 minutes).
 - A write raised in the first three `clk_reg` cycles after a register reset is no longer lost
   (29b8e05): the top bench's `reset_register` run writes and reads back CONTROL, SURFACE_BASE and
   LINE_PITCH raised in each of those cycles after resets of 2, 3, 5 and 8 edges; it fails all 36
