@@ -12,7 +12,9 @@ SRAMs, sixteen in all.
 
 Top, routed, wires only: `base_post`, the post-route round that `make signoff` built from a clean
 checkout (run linen_tce_22, flow at d42941f), which the router finished with no violation and
-which is signed off; the slices are drawn as outlines. The other pictures are in
+which is signed off; the slices are drawn as outlines. Excerpts of its flow reports are in
+`runs/linen_tce_22_routed.txt`, and its sign-off's worst paths and flat timing's summaries in
+`runs/linen_tce_22_signoff.txt`. The other pictures are in
 [`doc/images/`](doc/images/), among them the routed revision B slice (`tce_slice_b_routed.png`,
 run tce_slice_b_01, `make revision-b-image`).
 
